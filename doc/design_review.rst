@@ -1,0 +1,150 @@
+Design review of the plan
+=========================
+
+The plan was reviewed before any design work, by readers who had no part in it
+and were given only the requirements and the plan. Each finding came with a
+failing case worked through the plan. The table keeps every finding, the change
+made to the plan, and the bench run or flow run that shows the fix. Bench runs
+are named by their ``+test=`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - With one lane and ``rx`` every 15 cycles, the line has already shifted for
+       the next sample when ``e[n]`` exists. The update of tap 14 then needs a
+       reference that has left a 15-word line, and every other tap reads its
+       neighbour's reference, so the taps converge one sample off.
+     - Serious
+     - The line holds ``15·CANCELLER_LANES + 1`` words and shifts once for each
+       estimate. Updates from ``e[n]`` read position ``k + 1``. The estimate uses
+       the taps with one sample of update delay, and the lanes issue the taps of
+       each phase in a fixed order (specification, Canceller LMS).
+     - ``ec_converge_fixed``, ``ec_converge_irregular``
+   * - DR-02
+     - All three tables read in cycle 3 and taps 1 and 2 multiplied in cycles 6
+       and 7. An engine or register read of LUT1 or LUT2 in between reloads the
+       pin register before the multiplier takes its gain, and the DAC sample is
+       wrong. The kit has no flip-flop with an enable to hold it.
+     - Serious
+     - LUTk is read in cycle ``3 + k``. A pin register holds a read for the one
+       cycle after it loads, and its reader takes it in that cycle.
+     - ``lut_reads``
+   * - DR-03
+     - The engine has read a LUT0 word for an update. A register write lands
+       before the write-back, which then stores a value that matches neither
+       order. Clearing adaptation closes the engine's gate with the write-back
+       still pending, and it lands after a later register write.
+     - Moderate
+     - A register write cancels the matching write-back in flight and wins. The
+       engine's gate stays open until its pipeline is empty. The interface
+       document gives the outcome.
+     - ``collisions``
+   * - DR-04
+     - Software arms a capture while the engine is at pair 100 of a pass. PDIN is
+       rewritten ahead of OBS and about 140 pairs join new inputs with old
+       observations. A sequencer arm also overwrites a capture that software is
+       still reading.
+     - Moderate
+     - The buffers have one owner at a time, shown in ``STATUS``. An arm is
+       accepted only with no capture and no pass, else held pending. A software
+       capture stays with software until released. An abort command ends a
+       stalled capture.
+     - ``capture``
+   * - DR-05
+     - Pairs 0 and 1 have no older inputs, so their addresses wrap to 511 and 510.
+     - Minor
+     - A pass adapts on pairs 2 to 511 only.
+     - ``capture``
+   * - DR-06
+     - A tap write is queued in the core when ``rst_reg_n`` pulses. The next
+       request rises while the core still holds the old acknowledge, and
+       ``reg_ack`` returns stale data for a read that was never performed.
+     - Serious
+     - The core notes a fall of its synchronized request during an access,
+       finishes without acknowledging and returns to idle. After ``rst_reg_n`` the
+       ``clk_reg`` side accepts a request only once it has seen the core's
+       acknowledge low.
+     - ``reset_reg``
+   * - DR-07
+     - ``rst_reg_n`` asserts while the core registers the held address. The
+       holding flip-flops clear at different times and the core writes to a mixed
+       address.
+     - Serious
+     - The holding flip-flops have no reset and load only when a request is
+       accepted. An access in flight at ``rst_reg_n`` is performed exactly or not
+       at all.
+     - ``reset_reg``
+   * - DR-08
+     - A write is acknowledged while ``reg_req`` stays high. ``rst_core_n`` then
+       clears the core side and the core repeats the write after reset.
+     - Moderate
+     - ``reg_ack`` stays high until ``reg_req`` falls, and the request flag to the
+       core is dropped as soon as its acknowledge is seen. An acknowledged access
+       is not repeated.
+     - ``reset_core``
+   * - DR-09
+     - ``rst_core_n`` asserts just after an SRAM write edge. Flip-flops with an
+       asynchronous reset drop the SRAM address inside its hold window while the
+       write enable still shows a write, and a word is corrupted.
+     - Moderate
+     - ``reset_sync`` asserts and releases each internal reset on its clock's
+       edges, so reset paths into the SRAM pins are timed. Shift mode takes the
+       pins directly.
+     - ``reset_core``, and recovery, removal and SRAM setup and hold at sign-off
+   * - DR-10
+     - Bypass and adaptation are both set. The error no longer depends on the
+       gains, so every pass adds the same step to the high-magnitude words until
+       they saturate, and the amplifier is overdriven when bypass clears.
+     - Moderate
+     - While bypass is set the sequencer arms no capture and makes no table
+       update, and ``STATUS.pd_held`` shows it.
+     - ``bypass_adapt``
+   * - DR-11
+     - Channels of 40 µm shared by two SRAMs. The LUT0 and LUT1 channel needs
+       about 119 nets through a mouth of about 158 tracks, and the capture channel
+       157 to 221 nets. The kit's record shows such channels overflowing.
+     - Serious
+     - Shared channels are 80 µm deep. The capture bank multiplexer and write
+       staging sit in the channel.
+     - Global route of the placed design with no overflow (runs record)
+   * - DR-12
+     - The 2 x 2 capture array with 20 µm halos is about 893 µm wide, more than
+       the 877 µm south-east quarter, and its mouth fell where the register port
+       was to sit.
+     - Moderate
+     - The array stands flush with the east edge with its channel opening west,
+       and the register port moves to x = 500 to 750 µm.
+     - Floorplan check in CI (macro legality, halos, pin sides)
+   * - DR-13
+     - The plan budgeted 0.85 ns of hold on SRAM address and control only. The
+       slow-corner Liberty gives 0.97 ns on ``A_ADDR`` and about 0.9 ns on
+       ``A_DIN`` and ``A_BM`` at every slew, which needs at least 344 delay cells.
+     - Moderate
+     - ``A_BM`` is tied high. One delay cell on each address and data pin is
+       budgeted in the channels.
+     - Hold at the slow and fast corners after the clock tree, with the hold
+       buffer count in the runs record
+   * - DR-14
+     - With every third Metal5 track reserved, every free track is one pitch from
+       a reserved one, an edge gap of 0.22 µm against a double spacing of 0.42 µm.
+       A Metal5 clock trunk would run beside the chip's converter clock.
+     - Moderate
+     - Reserved tracks are counted from each strap. Metal5 trunk segments run on
+       the free track next to a strap, two pitches from the nearest reserved
+       track. The audit treats reserved tracks as occupied.
+     - Manufacturability audit of the routed database
+   * - DR-15
+     - A stage budget of 6.0 ns ignores skew and derate on unshared clock
+       branches. Buses of 700 to 1,070 µm between regions leave about 5.3 ns.
+     - Minor
+     - Stages inside a region get 5.8 ns and stages between regions 5.3 ns. Buses
+       between regions are registered at both ends with no logic on the transfer
+       cycle.
+     - Placed timing at the slow corner within 5% of the period

@@ -1,0 +1,366 @@
+Mljet-DPD specification
+=======================
+
+Mljet-DPD is the transmit linearizer and echo canceller of a single-channel
+DVB-T2 gap-filler exciter. It is one flat block, ``mljet_dpd``, on IHP SG13G2.
+It runs from one core clock of 137.14 MHz (``clk_core``, 7.29 ns) and holds
+about 30,000 standard cells and eight RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs.
+This document is the specification of the block. The ports and registers are
+specified in the interface document (Mljet-DPD interface), and that document is
+the one to verify from.
+
+The block has three data paths:
+
+* The echo canceller takes the received channel at 64/7 MS/s, subtracts an
+  adaptive complex FIR estimate of the coupling from the transmit antenna back
+  into the receive antenna, and sends the result to the exciter's interpolator.
+* The predistorter takes the interpolated signal at 320/7 MS/s and applies a
+  three-tap memory polynomial in lookup-table form before the DAC.
+* The adaptation engine runs two LMS loops on one shared complex multiplier:
+  one for the canceller taps and one for the predistorter tables, which it
+  trains from captured observation-receiver samples.
+
+Rates and formats
+-----------------
+
+The core clock is fifteen times the channel rate, so every rate is an integer
+number of cycles. No clock is divided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Rate
+     - Cycles per sample
+     - Ports
+   * - Received channel
+     - 64/7 MS/s
+     - 15
+     - ``rx_i``, ``rx_q``, ``rx_valid``
+   * - Cancelled channel to the interpolator
+     - 64/7 MS/s
+     - 15
+     - ``itp_out_i``, ``itp_out_q``, ``itp_out_valid``
+   * - Interpolated signal
+     - 320/7 MS/s
+     - 3
+     - ``itp_in_i``, ``itp_in_q``, ``itp_in_valid``
+   * - DAC bus
+     - 320/7 MS/s
+     - 3
+     - ``dac_i``, ``dac_q``, ``dac_valid``
+   * - Observation receiver
+     - 320/7 MS/s
+     - 3
+     - ``obs_i``, ``obs_q``, ``obs_valid``
+
+Every sample is a complex pair of 16-bit two's complement words. An input
+strobe is asserted at most once in any 15 cycles (``rx_valid``) or any 3
+cycles (``itp_in_valid``, ``obs_valid``), and the outputs keep the same
+spacing.
+
+Arithmetic
+----------
+
+All arithmetic is exact integer arithmetic followed by the two operations
+below, so the reference model and the RTL agree bit for bit.
+
+* ``rnd(v, s)`` is ``floor((v + 2^(s-1)) / 2^s)`` for ``s`` of 1 or more, and
+  ``v`` for ``s`` of 0. It rounds half up.
+* ``satN(v)`` clamps ``v`` to the range of an N-bit two's complement word.
+
+A complex product ``a·b`` has the real part ``aI·bI − aQ·bQ`` and the imaginary
+part ``aI·bQ + aQ·bI``. The product with a conjugate, ``a·conj(b)``, has the
+real part ``aI·bI + aQ·bQ`` and the imaginary part ``aQ·bI − aI·bQ``. Rounding
+and saturation act on each part alone.
+
+Gains in the predistorter tables and the loop gain ``g`` are Q2.14 words
+(``0x4000`` is 1.0). Canceller taps are 24-bit words in units of 2^-22, and
+the filter uses the upper 16 bits of each, ``w16 = floor(w / 256)``, which is
+again a Q2.14 word.
+
+The magnitude index of a sample ``x`` is computed as follows. With
+``a = min(|xI|, 32767)`` and ``b = min(|xQ|, 32767)``, let
+``mag = max(a, b) + floor(min(a, b) / 2)``. The index is
+``idx(x) = min(255, floor(mag / 128))``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - SRAMs
+     - Clock gate
+   * - Predistorter
+     - ``u_predistorter``
+     - LUT0, LUT1, LUT2
+     - none
+   * - Echo canceller with tap and reference storage
+     - ``u_canceller``
+     - bulk delay
+     - one for each lane
+   * - Adaptation engine and sequencer
+     - ``u_engine``
+     - none
+     - engine
+   * - Capture and alignment
+     - ``u_capture``
+     - OBS0, OBS1, PDIN0, PDIN1
+     - capture path
+   * - Register port
+     - ``u_regport``
+     - none
+     - none
+
+The sizing parameter ``CANCELLER_LANES`` (1 or 2) sets the number of canceller
+lanes, each with 15 taps. Its value is chosen at the first synthesis as the one
+whose cell count comes nearest 30,000 (see Size below). Every SRAM, clock gate,
+synchronizer and reset synchronizer sits behind a wrapper (``sram_256x32``,
+``clock_gate``, ``sync_cell`` and ``reset_sync``). Every SRAM has ``A_DLY`` and
+``A_BM`` tied high and its BIST port tied inactive.
+
+Predistorter
+------------
+
+For the n-th accepted interpolator sample ``x[n]`` the predistorter computes
+
+``y[n] = sat16(rnd(x[n]·G0[idx(x[n])] + x[n-1]·G1[idx(x[n-1])] + x[n-2]·G2[idx(x[n-2])], 14))``
+
+where ``Gk[i]`` is word ``i`` of table LUTk, with the real part in bits 31:16
+and the imaginary part in bits 15:0. The samples before the first one after a
+core reset are zero. The sum of the three products is formed without loss.
+
+Each table is read once for each sample, LUTk in cycle 3+k, and one two-stage
+complex multiplier forms the three products in turn. The register at an SRAM's
+output holds a read's data for the one cycle after it loads, and the
+multiplier takes it in that cycle. The staggered reads leave each table two
+free cycles out of every three for the engine and the register port, and no
+other reader can reload a pin register before the multiplier has taken its
+gain. A gain is the word's value at the cycle of its read, so an engine or
+register write lands at a sample boundary of that table.
+
+.. list-table:: Predistorter pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - ``itp_in`` registered
+   * - 1 to 2
+     - Magnitude index, two stages
+   * - 3, 4, 5
+     - LUT0, LUT1, LUT2 addresses into the SRAMs
+   * - 4, 5, 6
+     - LUT data registered at the SRAM pins
+   * - 5 to 8
+     - Products for taps 0, 1 and 2
+   * - 9
+     - Sum of the three taps
+   * - 10
+     - Round and saturate
+   * - 11
+     - ``dac`` registered
+
+The latency is exactly 11 cycles. A sample whose valid strobe is sampled at
+rising edge ``t`` appears on the DAC bus, with ``dac_valid`` high for one
+cycle, after rising edge ``t + 11``. The limit is 15 cycles.
+
+In bypass (``CONTROL.pd_bypass``, set at reset) the DAC bus carries ``x[n]``
+with the same latency, so the bus is defined before the tables are loaded.
+
+Echo canceller
+--------------
+
+For the n-th accepted received sample, counted from 0 after each core reset,
+the canceller computes
+
+``e[n] = sat16(rnd(rx[n]·2^14 − acc[n], 14))`` with ``acc[n] = Σ w16_k·r[n−D−k]``
+
+over the taps ``k = 0 … 15·CANCELLER_LANES − 1``. The reference ``r`` is the
+canceller's own output, ``r[j] = e[j]``, which is the signal that the exciter
+retransmits. ``r[j]`` is zero for ``j < 0``. ``D`` is the bulk delay register
+(2 to 256). A disabled canceller (``CONTROL.ec_enable`` clear) outputs
+``e[n] = rx[n]``, and that value is still the reference.
+
+Each output is written to the bulk-delay SRAM at address ``n mod 256``, and
+the sample ``D`` steps back is read into a reference line of
+``15·CANCELLER_LANES + 1`` flip-flop words. Each lane has one two-stage complex
+multiply-accumulate and 15 taps in flip-flops. Lane sums are added and
+subtracted from the received sample as above.
+
+The estimate ``acc[n]`` needs only reference samples that already exist,
+because ``D`` is at least 2, so the lanes form it before ``rx[n]`` arrives.
+The line shifts once for each estimate, as soon as the lanes have issued the
+previous estimate's products. This holds the latency from ``rx`` to
+``itp_out`` at a fixed value, the same for every sample, every spacing of 15
+cycles or more, every ``D`` and every setting of the enables. The limit is 22
+cycles.
+
+The canceller's latency is one cycle. The estimate waits in a two-entry queue
+as ``rnd(−acc[n], 14)``, which is exact because ``rx[n]·2^14`` has no bits
+below the rounding point, and ``itp_out`` loads ``sat16(rx[n] + queue)`` on the
+edge after ``rx[n]`` is sampled.
+
+``D`` is sampled when each output is formed, for the word that enters the line
+two samples later. Words already in the line keep their old delay, so after a
+change the estimate settles within ``15·CANCELLER_LANES + 3`` samples. Clearing
+``ec_enable`` acts on the next sample. Setting it acts from the first estimate
+whose line shift follows the write, at most two samples later. A sample updates
+the taps only if it was cancelled and ``ec_adapt`` was set.
+
+Adaptation engine
+-----------------
+
+The engine has one two-stage complex multiplier, an accumulate and scale stage,
+and a sequencer. It runs two loops and serves the register port's accesses to
+the taps, the tables, the capture buffers and the bulk-delay memory.
+
+Canceller LMS
+~~~~~~~~~~~~~
+
+With ``CONTROL.ec_enable`` and ``CONTROL.ec_adapt`` set, each output ``e[n]``
+updates the taps with ``k mod 4 = n mod 4``:
+
+``w_k ← sat24(w_k + rnd(e[n]·conj(r[n−D−k]), mu_c))`` on each part.
+
+Every tap is updated once in every four channel samples, which takes
+``4·CANCELLER_LANES`` engine cycles of each 15. The reference is the one that
+formed ``e[n]``. By the time ``e[n]`` exists the line has shifted once for the
+next estimate, so the engine reads line position ``k + 1``. This is why the
+line holds one word more than the lanes use.
+
+The estimate uses the taps with one sample of update delay. ``acc[n]`` uses the
+taps as they stand after the updates from ``e[0] … e[n−2]``, and before those
+from ``e[n−1]``. Each lane issues its products in an order that makes this
+hold at the full rate: first the taps that ``e[n−1]`` will update, then the
+taps of the two untouched phases, and last the taps that ``e[n−2]`` has just
+updated. An interlock stalls a product whose tap still has a write-back in
+flight, and holds a write-back until the product that must see the old value
+has been issued. Neither fires at any legal input rate, so the latency stays
+fixed.
+
+Predistorter LMS
+~~~~~~~~~~~~~~~~
+
+A pass runs over one finished capture of 512 predistorter inputs ``u[m]`` and
+512 aligned observation samples ``z[m]``. For each pair ``m = 2 … 511``, in
+order, the engine forms
+
+``ε = sat16(u[m] − rnd(g·z[m], 14))``
+
+and then, for ``k = 0, 1, 2`` in order, updates word ``idx(u[m−k])`` of LUTk:
+
+``Gk[i] ← sat16(Gk[i] + rnd(ε·conj(u[m−k]), mu_p))`` on each part.
+
+Pairs 0 and 1 are skipped because their older inputs were not captured. That
+is four complex products and three read-modify-writes for each pair. A pair
+starts only when the previous pair's write-backs have landed, so a word that
+two pairs share is never read stale. The table writes use the cycles that the
+predistorter does not read.
+
+While ``CONTROL.pd_bypass`` is set the sequencer arms no capture and makes no
+table update, because the error would not depend on the gains.
+
+Arbitration and collisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Canceller updates have first claim on the engine because they have a deadline.
+The register port takes the next claim and holds the predistorter loop for the
+cycle it uses. Predistorter updates use the rest.
+
+A register write to a word that has an engine read-modify-write in flight
+cancels that write-back, so the register value wins. The engine's clock gate
+stays open until its pipeline is empty, so clearing an adaptation enable never
+strands a write-back. The loops share the engine, so each adapts against the
+other's current state.
+
+Sequencer
+~~~~~~~~~
+
+With ``CONTROL.pd_adapt`` set and ``CONTROL.pd_bypass`` clear, the sequencer
+arms a capture whenever the buffers are free and no software arm is pending.
+When the capture has finished it runs a pass, releases the buffers, adds one to
+``PASS_COUNT`` and arms again. With ``CONTROL.pd_single`` also set it stops
+after one pass and clears ``pd_adapt``, so the buffers keep the capture that
+the pass used. Clearing ``pd_adapt`` or setting ``pd_bypass`` ends the
+sequencer's capture at once, or ends its pass after the current pair, and
+releases the buffers.
+
+Capture and alignment
+---------------------
+
+A capture stores 512 consecutive predistorter inputs (``u``) in PDIN0 and
+PDIN1, and 512 observation samples (``z``) in OBS0 and OBS1. Sample ``i`` goes
+to word ``i mod 256`` of the first SRAM for ``i < 256`` and of the second
+otherwise. ``u[0]`` is the first interpolator sample accepted in or after the
+cycle the capture starts. The observation samples are counted from the cycle
+in which ``u[0]`` is accepted, that cycle included. The first ``A`` of them are
+skipped and the next 512 are stored, where ``A`` is the alignment register (0
+to 255). ``A`` covers the loop delay through the DAC, the amplifier and the
+observation receiver. The capture finishes when both halves are full.
+
+The buffers have one owner at a time, shown in ``STATUS``. An arm is accepted
+only while no capture runs and no engine pass reads the buffers. Otherwise it
+is held as pending and starts when the buffers are released. A capture armed
+by a register write belongs to software until software releases it, and the
+sequencer does not arm before then. The abort command ends a capture that
+cannot finish, for example when ``obs_valid`` stops.
+
+Register port
+-------------
+
+The port uses a four-phase request and acknowledge handshake on ``clk_reg``,
+which is asynchronous to ``clk_core``. Address, write flag and write data are
+held by the requester while ``reg_req`` is high. They are captured on the
+``clk_reg`` side into holding flip-flops that have no reset and load only when
+a request is accepted, so a reset can never present a mixed address to the
+core. The ``clk_reg`` side raises a request flag to the core, which sees it
+through a two-flop synchronizer and then takes the held words as stable data.
+The core answers with an acknowledge flag, which returns through a two-flop
+synchronizer. The ``clk_reg`` side then drops its request flag, loads the read
+data into ``clk_reg`` flip-flops and raises ``reg_ack``, which stays high until
+``reg_req`` falls. A unit behind a clock gate opens its gate for a register
+access.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous inputs. ``reset_sync``
+samples each one on its own clock, so each internal reset asserts and releases
+on that clock's edges. The reset paths into the SRAM pins are then timed like
+data, and a write in progress is never cut. In scan shift (``scan_mode`` set)
+the internal resets follow the pins directly.
+
+The outcome of each reset alone, in mid-traffic, is given in the interface
+document under Resets. SRAM contents survive either reset.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in func
+     - Period in shift
+     - Domain
+   * - ``clk_core``
+     - ``clk_core``
+     - 7.29 ns
+     - 40 ns
+     - everything but the register port's own side
+   * - ``clk_reg``
+     - ``clk_reg``
+     - 20 ns
+     - 40 ns
+     - register port handshake
+
+In mode func, ``scan_mode`` and ``scan_en`` are 0. In mode shift both are 1.
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns in both modes. Setup
+is timed at the slow corner (1.08 V, 125 C), hold at the slow and fast corners.
+Port budgets count from the mean clock arrival at the registers. The
+constraints are ``flow/sdc/func.sdc`` and ``flow/sdc/shift.sdc``.

@@ -1,0 +1,96 @@
+# Mljet-DPD physical flow targets
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 4
+FLOW_RTL ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
+FLOW_ENV := PROJECT_ROOT=$(FLOW_ROOT) BUILD_DIR=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) QT_QPA_PLATFORM=offscreen
+FLOW_RUN := $(FLOW_ENV) $(FLOW_SCRIPTS)/run_stage.sh
+ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/mljet_dpd/base
+ORFS_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/mljet_dpd/base
+COMMON_TCL := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/kit_rules.tcl $(FLOW_SCRIPTS)/run_stage.sh
+FLOW_SDC := $(FLOW_ROOT)/flow/sdc/func.sdc $(FLOW_ROOT)/flow/sdc/shift.sdc
+
+# Stage inputs by content
+# Each stamp holds a hash of its stage's own inputs and is rewritten only when
+# the hash changes, so a stage reruns on changed content and not on a touched
+# file. A stage also reruns after the stage before it.
+define flow_stamp
+	@mkdir -p $(FLOW_BUILD)
+	@cat $(2) | sha256sum > $(1).new
+	@echo "$(3)" | sha256sum >> $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Inputs changed: $(notdir $(1))"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_BUILD)/synth.inputs: FORCE
+	$(call flow_stamp,$@,$(FLOW_RTL) $(FLOW_ROOT)/flow/config.mk,$(FLOW_RTL))
+
+$(FLOW_BUILD)/scan.inputs: FORCE
+	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/scan.tcl $(COMMON_TCL) $(FLOW_SDC),scan)
+
+$(FLOW_BUILD)/floorplan.inputs: FORCE
+	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/floorplan.tcl $(COMMON_TCL),floorplan)
+
+$(FLOW_BUILD)/place.inputs: FORCE
+	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/place.tcl $(COMMON_TCL) $(FLOW_SDC),place)
+
+$(FLOW_BUILD)/groute.inputs: FORCE
+	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/groute.tcl $(FLOW_SCRIPTS)/congestion_image.tcl $(COMMON_TCL),groute)
+
+# Synthesis
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
+	rm -rf $(FLOW_BUILD)/orfs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	  WORK_HOME=$(FLOW_BUILD)/orfs MLJET_RTL="$(FLOW_RTL)" NUM_CORES=$(FLOW_THREADS) \
+	  $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_BUILD)/synth_stat.txt
+
+# Scan replacement
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.inputs $(FLOW_BUILD)/synth.v
+	$(FLOW_ENV) SYNTH_NETLIST=$(FLOW_BUILD)/synth.v $(FLOW_SCRIPTS)/run_stage.sh scan $(FLOW_SCRIPTS)/scan.tcl
+
+# Floorplan, pins and power grid
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.inputs $(FLOW_BUILD)/scan.odb
+	$(FLOW_RUN) floorplan $(FLOW_SCRIPTS)/floorplan.tcl
+
+# Placement
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/place.inputs $(FLOW_BUILD)/floorplan.odb
+	$(FLOW_RUN) place $(FLOW_SCRIPTS)/place.tcl
+
+# Global route
+$(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.inputs $(FLOW_BUILD)/placed.odb
+	$(FLOW_RUN) groute $(FLOW_SCRIPTS)/groute.tcl
+
+.PHONY: flow-synth flow-scan flow-floorplan flow-place flow-groute
+flow-synth: $(FLOW_BUILD)/synth.v
+flow-scan: $(FLOW_BUILD)/scan.odb
+flow-floorplan: $(FLOW_BUILD)/floorplan.odb
+flow-place: $(FLOW_BUILD)/placed.odb
+flow-groute: $(FLOW_BUILD)/groute.odb
+
+# Floorplan and scan check
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(FLOW_BUILD)/placed.odb
+	$(FLOW_ENV) openroad -no_init -no_splash -exit \
+	  -threads $(FLOW_THREADS) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# Damage a copy of the placed design and expect the check to reject it
+check-floorplan-bad: $(FLOW_BUILD)/placed.odb
+	$(FLOW_ENV) openroad -no_init -no_splash -exit \
+	  $(FLOW_ROOT)/tests/cases/floorplan_damage.tcl
+	@if $(FLOW_ENV) CHECK_DB=$(FLOW_BUILD)/damaged.odb openroad -no_init -no_splash -exit \
+	  $(FLOW_ROOT)/scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a damaged floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan rejected the damaged floorplan as expected"; \
+	fi
+
+# Continuous integration through placement
+.PHONY: ci-flow
+ci-flow: check-floorplan check-floorplan-bad
+	cd $(FLOW_ROOT) && signoff run signoff/mljet_dpd.toml --early $(FLOW_BUILD)/placed.odb

@@ -1,0 +1,114 @@
+# Manufacturability rules on the installed kit
+
+# Track grid
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set metal5_width 0.20
+set metal5_wide_spacing 0.24
+
+# Combinational cells with five or more signal pins
+proc padded_masters {} {
+  set names {}
+  foreach cell [get_lib_cells */*] {
+    set signal_pins 0
+    foreach pin [get_lib_pins -of_objects $cell] {
+      if {[get_property $pin direction] in {input output inout tristate bidirect}} {
+        incr signal_pins
+      }
+    }
+    set arc_sets [$cell timing_arc_sets]
+    if {$signal_pins < 5 || [llength $arc_sets] == 0} {
+      continue
+    }
+    set combinational 1
+    foreach arc_set $arc_sets {
+      if {[$arc_set role] ne "combinational"} {
+        set combinational 0
+      }
+    }
+    if {$combinational} {
+      lappend names [get_name $cell]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Pad them by one site on each side
+# Call this before every legalization: the padding lives in the session, not in the database.
+proc apply_padding {} {
+  set masters [padded_masters]
+  puts "Padded masters: $masters"
+  set_placement_padding -masters $masters -left 1 -right 1
+}
+
+# Clock rule of double spacing on Metal4 and Metal5
+proc create_clock_rule {} {
+  create_ndr -name clock_double_space \
+    -spacing {Metal4 0.42 Metal5 0.42} \
+    -width {Metal4 0.20 Metal5 0.20}
+}
+
+# Metal5 straps as merged y intervals in database units
+proc metal5_strap_rows {} {
+  set block [ord::get_db_block]
+  set min_length [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set intervals {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal5"} {
+          continue
+        }
+        if {[$wire getDX] > $min_length} {
+          lappend intervals [list [$wire yMin] [$wire yMax]]
+        }
+      }
+    }
+  }
+  set merged {}
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval low high
+    if {[llength $merged] && $low <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  return $merged
+}
+
+# Reserve every third free Metal5 track above each strap
+# Tracks count from the first free track above a strap, and track 3, 6, 9 and
+# so on up to the next strap is blocked across the whole die width.
+proc reserve_metal5_tracks {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer Metal5]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pitch [expr {round($::track_pitch_y * $dbu)}]
+  set half_width [expr {round($::metal5_width * $dbu / 2)}]
+  set clearance [expr {round($::metal5_wide_spacing * $dbu) + $half_width}]
+  set die [$block getDieArea]
+  set straps [metal5_strap_rows]
+  set bounds [concat [list [list 0 0]] $straps [list [list [$die yMax] [$die yMax]]]]
+  set reserved {}
+  for {set i 0} {$i < [llength $bounds] - 1} {incr i} {
+    set top [lindex $bounds $i 1]
+    set next_bottom [lindex $bounds [expr {$i + 1}] 0]
+    if {$i == 0} {
+      set first 0
+    } else {
+      set first [expr {($top + $clearance + $pitch - 1) / $pitch}]
+    }
+    for {set track [expr {$first + 2}]} {1} {incr track 3} {
+      set y [expr {$track * $pitch}]
+      if {$y + $clearance > $next_bottom || $y + $half_width > [$die yMax]} {
+        break
+      }
+      odb::dbObstruction_create $block $layer [$die xMin] [expr {$y - $half_width}] \
+        [$die xMax] [expr {$y + $half_width}]
+      lappend reserved $y
+    }
+  }
+  puts "Reserved Metal5 tracks: [llength $reserved] between [llength $straps] straps"
+  return $reserved
+}
