@@ -181,7 +181,7 @@ Register map
 ------------
 
 Addresses are word addresses. An address that no row names reads as 0 and
-ignores writes.
+ignores writes. Bits outside a register's fields read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -316,8 +316,9 @@ which no reset changes. SRAM contents are undefined at power-up.
      - 0
      - The sequencer stops after one pass and clears ``pd_adapt``
 
-``BULK_DELAY`` stores values below 2 as 2 and values above 256 as 256, and
-reads back the stored value.
+``BULK_DELAY`` takes the whole written word as an unsigned number. It stores
+values below 2 as 2 and values above 256 as 256, and reads back the stored
+value.
 
 ``CAPTURE`` commands, each a write of 1 to its bit:
 
@@ -388,6 +389,12 @@ Requests that meet
      - The arm is pending, ``STATUS.arm_pending`` is set, and the capture starts when the buffers are released
    * - Arm while the sequencer owns the buffers, with or without a finished capture
      - The arm is pending until the sequencer releases them
+   * - Arm while a software capture runs
+     - The arm is pending until software releases the buffers
+   * - Register write to a tap while the canceller runs
+     - The next estimate or the one after it uses the written value
+   * - ``BULK_DELAY`` write or ``ec_enable`` change while the canceller runs
+     - Takes effect within two samples, as the specification states
    * - Arm while software owns a finished capture
      - A new software capture starts at once over the old one
    * - Abort during a pass

@@ -284,8 +284,8 @@ With ``CONTROL.pd_adapt`` set and ``CONTROL.pd_bypass`` clear, the sequencer
 arms a capture whenever the buffers are free and no software arm is pending.
 When the capture has finished it runs a pass, releases the buffers, adds one to
 ``PASS_COUNT`` and arms again. With ``CONTROL.pd_single`` also set it stops
-after one pass and clears ``pd_adapt``, so the buffers keep the capture that
-the pass used. Clearing ``pd_adapt`` or setting ``pd_bypass`` ends the
+after one pass and clears ``pd_adapt``. The buffers are then free, and they
+keep the capture that the pass used until the next capture starts. Clearing ``pd_adapt`` or setting ``pd_bypass`` ends the
 sequencer's capture at once, or ends its pass after the current pair, and
 releases the buffers.
 

@@ -870,7 +870,8 @@ module mljet_dpd_tb;
   endtask
 
   // Poll STATUS until the masked bits match
-  task automatic wait_status(bit [31:0] mask, bit [31:0] value, int limit_cycles, string what, output bit [31:0] status);
+  task automatic wait_status(bit [31:0] mask, bit [31:0] value, int limit_cycles, string what,
+                             output bit [31:0] status);
     longint start;
     start = core_cycle;
     do begin
@@ -1061,7 +1062,8 @@ module mljet_dpd_tb;
     for (int k = first; k <= last; k++) begin
       for (int imag = 0; imag < 2; imag++) begin
         reg_read(tap_address(k, imag), value);
-        if (sign24(value) != longint'($signed(value)) || longint'($signed(value)) != ec_candidates[0].settled(k, imag)) begin
+        if (sign24(value) != longint'($signed(value)) ||
+            longint'($signed(value)) != ec_candidates[0].settled(k, imag)) begin
           fail($sformatf("tap %0d %s reads 0x%08h, model 0x%06h %s", k, imag ? "imag" : "real", value,
                          ec_candidates[0].settled(k, imag) & 24'hFFFFFF, when));
         end
@@ -1239,7 +1241,8 @@ module mljet_dpd_tb;
         end
         reg_read(tap_address(k, imag), value);
         if (longint'($signed(value)) != ec_candidates[0].settled(k, imag)) begin
-          fail($sformatf("tap %0d reads 0x%08h, model 0x%06h", k, value, ec_candidates[0].settled(k, imag) & 24'hFFFFFF));
+          fail($sformatf("tap %0d reads 0x%08h, model 0x%06h", k, value,
+                         ec_candidates[0].settled(k, imag) & 24'hFFFFFF));
         end
         error = (longint'($signed(value)) >>> 8) - expected_tap;
         if (error < 0) begin
@@ -1535,6 +1538,7 @@ module mljet_dpd_tb;
     int k;
     bit imag;
     int sample;
+    int offset;
     longint written;
     int first_low;
     int first_high;
@@ -1563,17 +1567,18 @@ module mljet_dpd_tb;
     rx_mode = ModeEcho;
     wait_core(600);
 
-    for (int trial = 0; trial < 24; trial++) begin
-      // Aim at a tap that the next output updates, at a swept delay after its rx sample
+    for (int trial = 0; trial < 96; trial++) begin
+      // Aim at a tap of the rx sample whose updates the write most likely meets, or of the one before
+      offset = $urandom_range(0, 44);
       sample = rx_count;
       while (rx_count == sample) begin
         wait_core(1);
       end
-      sample = rx_count - 1;
+      sample = rx_count - 1 + (offset + 10) / 15 - $urandom_range(0, 1);
       k = sample % 4 + 4 * $urandom_range(0, (taps_used - 1 - sample % 4) / 4);
-      imag = $urandom_range(0, 1);
+      imag = trial % 2;
       written = longint'($urandom_range(0, 32'h1FFFFF)) - 32'h100000;
-      wait_core(trial);
+      wait_core(offset);
       first_low = e_observed.size() - 1;
       reg_write(tap_address(k, imag), 32'(written));
       first_high = ec_next_estimate() + 1;
@@ -1590,7 +1595,7 @@ module mljet_dpd_tb;
       check_last_low.push_back(last_low);
       check_last_high.push_back(ec_next_estimate() + 1);
 
-      if (trial % 6 == 5) begin
+      if (trial % 16 == 15) begin
         // Stop adaptation and read the outcome
         last_low = e_observed.size() - 2;
         write_control(EcEnable);
@@ -2523,6 +2528,7 @@ module mljet_dpd_tb;
     pd.bypass = 0;
     pd.reset();
     itp_indices = indices;
+    itp_irregular = 1;
     itp_mode = ModeRandom;
     rx_amplitude = 10000;
     rx_min_gap = 15;
@@ -2530,18 +2536,18 @@ module mljet_dpd_tb;
     rx_mode = ModeRandom;
     wait_core(200);
 
-    // Targets that leave the data paths alone
+    // Targets that leave the data paths alone, memory words first because they wait longest
+    targets.push_back(table_address(0, unused[0]));
+    targets.push_back(12'h800 + 12'd3);
+    targets.push_back(table_address(1, unused[1]));
+    targets.push_back(12'hBFF);
     targets.push_back(AddressAlign);
     targets.push_back(AddressStep);
     targets.push_back(AddressGain);
-    targets.push_back(table_address(0, unused[0]));
-    targets.push_back(table_address(1, unused[1]));
-    targets.push_back(12'h800 + 12'd3);
-    targets.push_back(12'hBFF);
 
-    for (phase = 0; phase < 9; phase++) begin
+    for (phase = 0; phase < 18; phase++) begin
       flight_address = targets[phase % targets.size()];
-      flight_write = phase != 4;
+      flight_write = phase % 5 != 4;
       flight_value = flight_address[11:8] == 4'h0 ? (flight_address == AddressGain ? random_word() :
                                                       random_word() & 32'h1F1F) : random_word();
       if (flight_address == AddressAlign) begin
@@ -2551,8 +2557,8 @@ module mljet_dpd_tb;
       // Start a transfer and reset the register port at one of its phases
       @(negedge clk_reg);
       reg_raise(flight_write, flight_address, flight_value);
-      if (phase < 6) begin
-        wait_reg(phase);
+      if (phase < 6 || phase > 8) begin
+        wait_reg(phase >= 9 && phase < 12 ? phase - 6 : phase % 3);
         reg_reset_assert();
       end else if (phase < 8) begin
         @(negedge clk_reg);
@@ -2568,7 +2574,7 @@ module mljet_dpd_tb;
         reg_reset_assert();
       end
       reg_req = 1'b0;
-      wait_reg(phase < 3 ? 0 : $urandom_range(1, 4));
+      wait_reg(phase >= 6 && phase < 12 ? $urandom_range(1, 4) : 0);
       reg_reset_release();
 
       // Request in the first clk_reg cycle after the reset, a write or a read of another word
@@ -2603,6 +2609,7 @@ module mljet_dpd_tb;
       note($sformatf("register port reset at phase %0d checked", phase));
     end
     stop_streams();
+    itp_irregular = 0;
   endtask
 
   // ---------------------------------------------------------------------------
