@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/sdc/func.sdc",
-      "flow/sdc/shift.sdc"
+      "flow/sdc/func.sdc"
     ]
   },
   "goal": {

@@ -252,9 +252,18 @@ module predistorter (
 
   // Select the gain of each tap
   // In bypass tap 0 takes unity gain and the other taps zero, so the sample
-  // passes the multiplier unchanged.
-  assign tap_select = valid_pipe[6:4] & ~bypass_pipe[6:4];
-  assign unity_select = valid_pipe[4] & bypass_pipe[4];
+  // passes the multiplier unchanged. The selects are decoded one cycle early
+  // into their own flip-flops, which keeps the phase logic and its fanout out
+  // of the multiplier's first stage.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_select <= '0;
+      unity_select <= 1'b0;
+    end else begin
+      tap_select <= valid_pipe[5:3] & ~bypass_pipe[5:3];
+      unity_select <= valid_pipe[3] & bypass_pipe[3];
+    end
+  end
   assign gain = ({32{tap_select[0]}} & table0_data)
               | ({32{tap_select[1]}} & table1_data)
               | ({32{tap_select[2]}} & table2_data)

@@ -5,12 +5,25 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/1_synth.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/final/final.odb"
 gds = "build/flow/final/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Board drivers and loads at every port
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan shift ports, timed at 40 ns
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 
 # Functional mode with the scan controls held off
 [[mode]]

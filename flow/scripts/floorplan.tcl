@@ -126,7 +126,7 @@ if {[dict size $srams] != 8} {
 
 # Place the LUT column against the west edge of the north-west quarter
 # LUT0 faces down and LUT1 up into one shared channel, and LUT2 faces down
-# into its own channel. All three channels open east into the predistorter.
+# into its own channel. Both channels open east into the predistorter.
 set lut0_y [strap_row [expr {$core_top - $halo - $sram_height}]]
 set lut1_y [expr {$lut0_y - 3 * $strap_pitch}]
 # LUT1 and LUT2 stand back to back two pitches apart, and the 17 um between
@@ -136,8 +136,12 @@ place_sram [dict get $srams u_lut0] $core_left $lut0_y R0
 place_sram [dict get $srams u_lut1] $core_left $lut1_y MX
 place_sram [dict get $srams u_lut2] $core_left $lut2_y R0
 set lut_channel [expr {$lut0_y - $lut1_y - $sram_height}]
+set lut2_channel [expr {$lut2_y - $notch_y}]
 puts [format "LUT channels %.2f and %.2f um, column top %.2f um" \
-  $lut_channel [expr {$lut2_y - $notch_y}] [expr {$lut0_y + $sram_height}]]
+  $lut_channel $lut2_channel [expr {$lut0_y + $sram_height}]]
+if {$lut2_channel < $single_channel} {
+  utl::error FLW 3 "The LUT column leaves LUT2 a channel of $lut2_channel um"
+}
 
 # Place the bulk-delay SRAM in the south-west corner facing up
 place_sram [dict get $srams u_bulk] $core_left $core_bottom MX

@@ -19,8 +19,9 @@ set place_density 0.60
 global_placement -timing_driven -density $place_density
 
 # Repair slew, capacitance and fanout
+# The margin keeps the SRAM outputs under their 64 fF limit once routed.
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 20
 apply_padding
 detailed_placement
 

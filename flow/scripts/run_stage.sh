@@ -18,8 +18,8 @@ if [ $status -ne 0 ]; then
   echo "Stage $stage failed with status $status"
   exit $status
 fi
-if grep -E "^\[ERROR|STA-[0-9]+\].* not found|matched no" "$log" >/dev/null; then
+if grep -E "^\[ERROR|STA-[0-9]+\].*(not found|no valid objects)" "$log" >/dev/null; then
   echo "Stage $stage: errors or constraints that match nothing:"
-  grep -E "^\[ERROR|STA-[0-9]+\].* not found|matched no" "$log" | head -20
+  grep -E "^\[ERROR|STA-[0-9]+\].*(not found|no valid objects)" "$log" | head -20
   exit 1
 fi

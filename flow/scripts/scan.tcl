@@ -12,6 +12,15 @@ read_constraints func
 puts "Synthesized netlist"
 report_unit_cells synth
 
+# Give every tied pin its own tie cell
+# Flops without a reset in the RTL have their reset pin tied high, and one tie
+# cell for hundreds of pins breaks slew. This runs before buffer removal,
+# which would otherwise join the tie nets.
+foreach {tie_cell tie_port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set tie_lib [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+  repair_tie_fanout $tie_lib/$tie_cell/$tie_port
+}
+
 # Remove the buffers that ABC leaves between its logic levels
 remove_buffers
 puts "After buffer removal"
@@ -36,4 +45,3 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Flops left without scan: $plain_flops"
 
 write_db $build_dir/scan.odb
-write_verilog $build_dir/scan.v
