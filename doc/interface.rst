@@ -89,8 +89,8 @@ Ports
    * - ``reg_req``
      - in
      - 1
-     - ``clk_reg``
-     - Register request, four-phase
+     - asynchronous
+     - Register request, four-phase, synchronized on ``clk_reg``
    * - ``reg_we``
      - in
      - 1
@@ -172,8 +172,11 @@ The register port uses a four-phase handshake on ``clk_reg``.
 4. ``reg_ack`` falls. You may raise ``reg_req`` again once you have seen
    ``reg_ack`` low.
 
-An access to the control registers takes about three ``clk_reg`` cycles plus
-two synchronizer delays each way. An access to a memory window waits in
+Counting the first ``clk_reg`` edge that samples ``reg_req`` high as edge 1,
+``reg_ack`` rises at edge 7 for a control register and at edge 8 to 16 for a
+memory window. It falls at the third edge after ``reg_req`` falls. The
+handshake needs ``clk_core`` to run at least as fast as ``clk_reg``, which the
+functional mode ensures. Scan shift does not use it. An access to a memory window waits in
 addition for a free cycle of the memory, which is at most 12 ``clk_core``
 cycles.
 
@@ -422,10 +425,13 @@ register transfer. SRAM contents survive either reset.
   abandoned and the buffers are free.
 * No input is accepted and both output strobes are low while the logic is in
   reset. A sample in flight is lost.
-* A register request that has not been acknowledged is held without
-  ``reg_ack`` until the core leaves reset, and is then performed. If the core
-  had already performed it, it is performed again, which stores the same value
-  or repeats a read.
+* A register request that the core had not finished is held without
+  ``reg_ack`` until the core leaves reset, and is then performed.
+* A request that the core had finished, but whose acknowledge had not yet
+  reached ``clk_reg``, completes with ``reg_ack`` and is not repeated. A control
+  write in that window is then undone by the reset, although it was
+  acknowledged.
+* The core starts no access for 15 cycles after it leaves reset.
 * An access that was acknowledged before the reset is not repeated.
 * The first input sample after reset ends may arrive in the first cycle after
   the internal reset releases.

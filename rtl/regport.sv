@@ -72,7 +72,9 @@ module regport #(parameter int LANES = 1) (
   assign complete = request_flag & ack_sync;
 
   // Hold the request
-  // No reset here, so a clk_reg reset cannot change a word that the core may be taking.
+  // Qualified crossing: the requester keeps these stable while reg_req is high,
+  // and they are taken two edges after it rises. No reset here, so a clk_reg
+  // reset cannot change a word that the core may be taking.
   always_ff @(posedge clk_reg) begin
     if (accept) begin
       hold_we <= reg_we;

@@ -174,7 +174,7 @@ module regport_core #(parameter int LANES = 1) (
             end
           end
         end
-        default: begin
+        ACKNOWLEDGE: begin
           if (!request_sync) begin
             ack_flag <= 1'b0;
             state <= IDLE;
@@ -280,7 +280,13 @@ module regport_core #(parameter int LANES = 1) (
         control_read = cfg_loop_gain;
       end
       STATUS_ADDRESS: begin
-        control_read = {25'd0, cfg_pd_adapt & cfg_pd_bypass, eng_pass_active, cap_arm_pending, cap_captured, cap_capturing, cap_owner};
+        control_read = {25'd0,
+                        cfg_pd_adapt & cfg_pd_bypass,
+                        eng_pass_active,
+                        cap_arm_pending,
+                        cap_captured,
+                        cap_capturing,
+                        cap_owner};
       end
       PASS_COUNT_ADDRESS: begin
         control_read = {16'd0, eng_pass_count};
