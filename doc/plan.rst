@@ -364,3 +364,172 @@ Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns in both modes. Setup
 is timed at the slow corner (1.08 V, 125 C), hold at the slow and fast corners.
 Port budgets count from the mean clock arrival at the registers. The
 constraints are ``flow/sdc/func.sdc`` and ``flow/sdc/shift.sdc``.
+
+Size
+----
+
+The first synthesis with one canceller lane gave 40,019 logic cells without
+the buffers that ABC adds (flow run 6 in the runs record). The architecture
+estimated 30,000 for the same function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Synthesized, one lane
+   * - Predistorter
+     - 8,000
+     - 10,455
+   * - Canceller with tap and reference storage
+     - 11,000
+     - 15,389
+   * - Adaptation engine
+     - 7,500
+     - 11,720
+   * - Capture and alignment
+     - 1,500
+     - 1,341
+   * - Register port
+     - 2,000
+     - 1,099
+   * - Top
+     -
+     - 15
+   * - Total
+     - 30,000
+     - 40,019
+
+The three complex multipliers (predistorter, lane and engine) hold about
+half of the cells. Two lanes add a second lane of about 10,000 cells, so one
+lane is the value nearest 30,000, and ``CANCELLER_LANES`` is 1. The count with
+two lanes is in the runs record.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box 1.3 times as wide as it is tall, with the
+north-east quarter cut away for the data-converter interface. The die is the
+bounding box, the core is the L-shaped polygon, and the notch has no rows. A
+placement blockage and an obstruction on every routing and cut layer keep the
+notch clear. A polygon die carried through rows, pins, grid and placement, but
+not through routing, GDS and sign-off, so it was not used.
+
+The size follows from the first synthesis after scan replacement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after scan replacement
+     - 683,272 µm²
+   * - Eight SRAMs, 416.64 x 118.78 µm each
+     - 395,908 µm²
+   * - L-shaped core at 51%
+     - 2,116,000 µm² needed, 2,123,331 µm² drawn (50.8%)
+   * - Die (bounding box)
+     - 1950.72 x 1500.66 µm
+   * - Notch
+     - 975.36 x 748.44 µm, from (975.36, 752.22)
+   * - Core margin
+     - 10.08 µm in x, 11.34 µm in y
+
+Utilization counts the standard-cell area and the SRAM area over the L-shaped
+core. Sites that the padding rule keeps empty are not counted.
+
+The regions follow the data flow, with the inner corner of the L as the hub.
+
+* The LUT column stands against the west edge of the north-west quarter.
+  LUT0 and LUT1 face one shared channel of three strap pitches (85.3 µm), and
+  LUT2 faces its own channel, which opens east into the predistorter. The
+  column spans about 539 µm of the quarter's 748 µm.
+* The bulk-delay SRAM stands in the south-west corner with its pins facing up
+  into the canceller, which sits near the ``rx`` pins on the west edge.
+* The capture SRAMs form a 2 x 2 array flush with the east edge in the
+  south-east corner. The lower row is mirrored, so both rows face one channel of
+  85.3 µm that opens west. The array with its halos is 853 x 343 µm.
+* The engine sits below the inner corner, between the capture array, the LUT
+  channels and the canceller. The register port sits at the south edge between
+  x = 500 and 750 µm.
+
+Macros stand on the Metal5 strap pitch and keep a 20 µm halo on their other
+edges. Pins are placed by name, on Metal3 on vertical edges and Metal4 on
+horizontal edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``rx_*``
+     - West
+   * - ``itp_out_*``, then ``itp_in_*``
+     - North, east of the LUT column and west of the notch
+   * - ``dac_*``
+     - Notch, west inner edge, 20 to 220 µm above the notch corner
+   * - ``obs_*``
+     - Notch, south inner edge, 20 to 220 µm east of the notch corner
+   * - ``reg_*``, ``scan_*``, ``clk_reg``, ``rst_reg_n``, ``rst_core_n``
+     - South, with the register port pins between x = 500 and 750 µm
+   * - ``clk_core``
+     - South, at 0.42 of the width (819.36 µm)
+
+Power grid
+----------
+
+VDD and VSS are 1.2 V. The grid has Metal1 rails, horizontal Metal5 straps
+0.8 µm wide at a pitch of 18 rows (68.04 µm), and vertical TopMetal1 straps at
+75.6 µm. The Metal5 straps sit between two rails, four tracks above a rail, so
+that the rails' via stacks under the TopMetal1 straps keep their Metal5 level.
+They run across the whole core and over the SRAMs, where they cross each SRAM's
+upright Metal4 supply pins (VDD!, VDDARRAY! and VSS!) in either orientation.
+The block's supply pins are the TopMetal1 straps. They are fed at their south
+ends and, for the straps west of the notch, at their north ends, and the drop
+analysis uses those points as its sources. TopMetal2 carries nothing of the
+block. The estimated power is 40 to 70 mW, about 50 mA on each rail, and the
+limit is 2% static drop on each rail (24 mV).
+
+Manufacturability rules
+-----------------------
+
+The rules are applied by script to the installed kit at build time.
+
+* Clock nets above the last buffer level route only on Metal4 and Metal5, with
+  a non-default rule of double spacing.
+* Combinational cells with five or more signal pins get one empty site on each
+  side. The list of cells is derived from the Liberty file. The padding is set
+  before every legalization, and filler insertion leaves those sites empty.
+* Metal5 tracks lie at 0.42 µm pitch from the die's lower edge, and the straps
+  sit on that grid. Counting from the first free track above each Metal5 strap,
+  tracks 3, 6, 9 and so on are reserved for the chip across the whole width,
+  and routing blockages keep the block's wires off them. TopMetal2 is never
+  used. Signals use Metal1 to Metal5 and TopMetal1.
+* A Metal5 clock trunk segment runs on the free track next to a strap, two
+  pitches from the nearest reserved track.
+
+An audit of the routed database counts clock trunk segments off Metal4 and
+Metal5 or below double spacing, padded cells with an occupied neighbour site,
+and any shape on a reserved track or on TopMetal2. It treats each reserved
+track as holding a minimum-width wire when it measures trunk spacing. Each
+count must be zero.
+
+Clock tree
+----------
+
+``clk_core`` enters on the south edge at 0.42 of the width, under the centroid
+of the L. Trunk buffers carry it to the centroid and then to each region. Leaf
+clusters hold at most 8 sinks, the kit's fanout limit. The SRAM clock pins are
+sinks of the same tree. The targets are an insertion delay of at most 2.7 ns
+and a skew of at most 0.6 ns over all register and SRAM clock pins at every
+corner, because the converter interface samples the DAC bus on this clock.
+``clk_reg`` enters next to the register port and stays local.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. Eight chains are stitched by placement
+after global placement. Chains 0 to 6 hold the ``clk_core`` flip-flops and
+chain 7 the ``clk_reg`` ones, so no chain changes clock. No chain ends on the
+first stage of a synchronizer. The clock gates take ``scan_en`` as their test
+enable, and in scan mode the internal resets follow the reset pins.
