@@ -401,9 +401,9 @@ estimated 30,000 for the same function.
      - 40,019
 
 The three complex multipliers (predistorter, lane and engine) hold about
-half of the cells. Two lanes add a second lane of about 10,000 cells, so one
-lane is the value nearest 30,000, and ``CANCELLER_LANES`` is 1. The count with
-two lanes is in the runs record.
+half of the cells. The same synthesis with two lanes gave 57,089 cells against
+42,689 for one, both with ABC's buffers (runs record, Canceller lane count).
+One lane is the value nearest 30,000, so ``CANCELLER_LANES`` is 1.
 
 Floorplan
 ---------
