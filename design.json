@@ -58,6 +58,7 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_reg",
+      "+test=reset_reg +core_period_ns=15",
       "+test=ec_converge_fixed",
       "+test=ec_converge_irregular",
       "+test=lut_reads",

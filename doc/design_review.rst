@@ -71,10 +71,11 @@ are named by their ``+test=`` value.
        finishes without acknowledging and returns to idle. After ``rst_reg_n`` the
        ``clk_reg`` side accepts a request only once it has seen the core's
        acknowledge low.
-     - ``reset_reg`` applies the reset at 18 phases of a transfer. It does not
-       reach this hazard at the specified clock periods: with the fix removed
-       the run still passes. The hazard needs an access that stays open in the
-       core for about five ``clk_reg`` cycles after the reset.
+     - ``reset_reg`` with ``+core_period_ns=15``, which sweeps the reset over
+       every ``clk_reg`` cycle of a transfer. With the core's withdrawal guard
+       removed it fails. At 7.29 ns the hazard is not reached. The accept
+       guard on the core's acknowledge matters only with ``clk_core`` slower
+       than ``clk_reg``, which the interface excludes, so no run shows it
    * - DR-07
      - ``rst_reg_n`` asserts while the core registers the held address. The
        holding flip-flops clear at different times and the core writes to a mixed

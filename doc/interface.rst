@@ -165,7 +165,10 @@ Register handshake
 The register port uses a four-phase handshake on ``clk_reg``.
 
 1. You drive ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raise ``reg_req``.
-   They must stay stable while ``reg_req`` is high.
+   They must stay stable while ``reg_req`` is high, and for two ``clk_reg``
+   cycles after it falls, because the port samples ``reg_req`` through a
+   two-flop synchronizer and may still accept a request that you withdraw
+   without an acknowledge.
 2. The block performs the access and raises ``reg_ack``. For a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. You drop ``reg_req``. ``reg_ack`` stays high until it sees ``reg_req`` low.

@@ -245,8 +245,13 @@ module mljet_dpd_tb;
   // ---------------------------------------------------------------------------
   // Clocks and cycle counters
 
+  // Take the core period from +core_period_ns before +period_ns
+  // The sign-off tool appends +period_ns to every run, so a run that needs another
+  // clk_core period names it +core_period_ns, which wins.
   initial begin
-    void'($value$plusargs("period_ns=%f", core_period_ns));
+    if (!$value$plusargs("core_period_ns=%f", core_period_ns)) begin
+      void'($value$plusargs("period_ns=%f", core_period_ns));
+    end
     #1.3;
     forever begin
       #(core_period_ns / 2.0);
@@ -772,8 +777,10 @@ module mljet_dpd_tb;
     reg_req_before = reg_req;
     reg_rdata_before = reg_rdata;
 
-    // Scramble the held fields between requests
-    if (!reg_req) begin
+    // Scramble the held fields between requests, but not while rst_reg_n acts
+    // A request withdrawn by the reset may still be accepted up to two clk_reg
+    // edges after reg_req falls, and the port then takes the fields as they stand.
+    if (!reg_req && reg_quiet_until != Forever && reg_cycle > reg_quiet_until) begin
       reg_addr = $urandom();
       reg_we = $urandom_range(0, 1);
       reg_wdata = $urandom();
@@ -1948,6 +1955,16 @@ module mljet_dpd_tb;
     reg_write(AddressAlign, 4);
     reg_read(AddressPasses, value);
     passes = value[15:0];
+
+    // Adapt the canceller at the full rate during the pass
+    // Its updates then take the engine between pass operations.
+    configure_canceller(4, 12, 1, 1);
+    ec_restart();
+    rx_amplitude = 4000;
+    rx_min_gap = 15;
+    rx_max_gap = 15;
+    rx_mode = ModeRandom;
+
     itp_indices = indices;
     mirror_delay = 4;
     clear_logs();
@@ -1958,7 +1975,7 @@ module mljet_dpd_tb;
     obs_mode = ModeAmplifier;
     wait_core(40);
     earliest = core_cycle;
-    write_control(PdAdapt | PdSingle);
+    write_control(PdAdapt | PdSingle | EcEnable | EcAdapt);
     latest = core_cycle + 3;
     wait_status(StatusPass, StatusPass, 8000, "the pd_single pass", status);
 
@@ -1975,7 +1992,7 @@ module mljet_dpd_tb;
     do begin
       reg_read(AddressControl, value);
     end while ((value & PdAdapt) != 0 && core_cycle < latest + 80000);
-    if ((value & 32'h1F) != PdSingle) begin
+    if ((value & 32'h1F) != (PdSingle | EcEnable | EcAdapt)) begin
       fail($sformatf("CONTROL 0x%02h after the single pass, expected pd_adapt cleared", value));
     end
     check_read(AddressPasses, passes + 1, 32'hFFFF, "PASS_COUNT after the single pass");
@@ -1998,6 +2015,12 @@ module mljet_dpd_tb;
     log_enable = 0;
     pd_check_data = 1;
     note("pd_single pass checked against the bench pass");
+
+    // Stop the canceller with no rx sample in flight
+    rx_mode = ModeOff;
+    wait_core(EcLimit + 40);
+    check_taps(0, taps_used - 1, "after adapting during the single pass");
+    configure_canceller(4, 12, 0, 0);
 
     // The sequencer leaves a software capture alone until it is released
     wait_status(StatusCaptured | StatusCapturing | 3, StatusCaptured | 2, 6000, "the software capture finishing",
@@ -2151,6 +2174,25 @@ module mljet_dpd_tb;
     stop_streams();
   endtask
 
+  // Adapt from zero taps with a step of 2^-mu and small samples, then read every tap
+  task automatic small_step_case(int mu);
+    stop_streams();
+    core_reset_pulse(4, 0);
+    wait_core(4);
+    configure_canceller(4, mu, 1, 1);
+    ec_restart();
+    rx_amplitude = 60;
+    rx_min_gap = 15;
+    rx_max_gap = 17;
+    rx_mode = ModeRandom;
+    while (rx_count < 80) begin
+      wait_core(15);
+    end
+    stop_streams();
+    check_taps(0, taps_used - 1, $sformatf("after adapting with mu_c %0d", mu));
+    note($sformatf("80 samples adapted with mu_c %0d", mu));
+  endtask
+
   task automatic run_extremes();
     bit [31:0] value;
     bit [31:0] expected;
@@ -2231,6 +2273,11 @@ module mljet_dpd_tb;
     end
     reg_write(12'hC00 + 12'd77, 32'h1357_9BDF);
     check_read(12'hC00 + 12'd77, 32'h1357_9BDF, 32'hFFFFFFFF, "bulk-delay word written");
+
+    // Adapt with the smallest steps
+    // Only these let the lowest bits of each update product reach the taps.
+    small_step_case(0);
+    small_step_case(1);
 
     // Full-scale predistorter inputs with saturating gains
     indices = '{0, 1, 254, 255};
@@ -2608,8 +2655,126 @@ module mljet_dpd_tb;
       check_read(AddressFeatures, lanes, 32'h3, "FEATURES after a register port reset");
       note($sformatf("register port reset at phase %0d checked", phase));
     end
+
+    // Sweep with memory words in flight
+    targets.delete();
+    targets.push_back(table_address(0, unused[0]));
+    targets.push_back(tap_address(4, 0));
+    targets.push_back(12'h800 + 12'd3);
+    targets.push_back(table_address(1, unused[1]));
+    targets.push_back(12'hBFF);
+    reset_reg_sweep(targets, table_address(2, unused[2]));
     stop_streams();
     itp_irregular = 0;
+  endtask
+
+  // Reset the register port at each clk_reg cycle of a transfer
+  // With a slow clk_core the reset reaches an access that is still open in the core.
+  // The core must finish it without an acknowledge, or the first request after the
+  // reset takes that acknowledge and the data of an access never performed.
+  task automatic reset_reg_sweep(bit [11:0] targets[$], bit [11:0] read_address);
+    bit [11:0] flight_address;
+    bit [31:0] value;
+    bit timed_out;
+    longint start;
+    int span;
+    int step;
+
+    // Measure a memory access in clk_reg cycles
+    @(negedge clk_reg);
+    start = reg_cycle;
+    reg_raise(0, targets[0], 0);
+    @(negedge clk_reg);
+    reg_wait_ack(value, timed_out);
+    if (timed_out) begin
+      fail("no reg_ack for a table read before the register port reset sweep");
+    end
+    span = int'(reg_cycle - start) + 3;
+    reg_drop();
+    note($sformatf("memory access takes %0d clk_reg cycles, resets swept over %0d", span - 3, span + 1));
+
+    // Put a control word and a memory word in flight at every delay
+    step = 0;
+    for (int delay = 0; delay <= span; delay++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        flight_address = kind == 0 ? (delay % 2 == 0 ? AddressStep : AddressGain) : targets[delay % targets.size()];
+        reset_reg_step(delay, flight_address, (delay / 2 + kind) % 2 == 0, step % 2 == 0, read_address);
+        if (step % 16 == 15) begin
+          shadow_check(0, 0, 0, $sformatf("after a register port reset at cycle %0d of a transfer", delay));
+        end
+        step++;
+      end
+    end
+    shadow_check(0, 0, 0, "after the register port reset sweep");
+    note($sformatf("register port resets at %0d cycles of a transfer checked", span + 1));
+  endtask
+
+  // Pulse rst_reg_n delay cycles into a transfer, then check the first request and the word in flight
+  task automatic reset_reg_step(int delay, bit [11:0] flight_address, bit flight_write, bit first_write,
+                                bit [11:0] read_address);
+    bit [31:0] flight_value;
+    bit [31:0] first_value;
+    bit [31:0] value;
+    bit timed_out;
+    int index;
+
+    // Pick the value in flight
+    // A tap is written with the value it holds, so the canceller model stays exact.
+    index = shadow_find(flight_address);
+    flight_value = random_word();
+    if (flight_address == AddressStep) begin
+      flight_value = flight_value & 32'h1F1F;
+    end
+    if (flight_address[11:8] == 4'h1) begin
+      flight_value = shadow_value[index];
+    end
+
+    // Start the transfer and pulse rst_reg_n
+    @(negedge clk_reg);
+    reg_raise(flight_write, flight_address, flight_value);
+    wait_reg(delay);
+    reg_reset_assert();
+    reg_req = 1'b0;
+    reg_reset_release();
+
+    // Request in the first clk_reg cycle after the reset, a write of ALIGN or a read of a table word
+    @(negedge clk_reg);
+    if (first_write) begin
+      first_value = (shadow_value[shadow_find(AddressAlign)] + 1 + $urandom_range(0, 200)) & 32'hFF;
+      reg_raise(1, AddressAlign, first_value);
+    end else begin
+      first_value = shadow_value[shadow_find(read_address)];
+      reg_raise(0, read_address, 0);
+    end
+    @(negedge clk_reg);
+    reg_wait_ack(value, timed_out);
+    if (timed_out) begin
+      fail("no reg_ack for the first request after a register port reset");
+    end
+    if (!first_write && value != first_value) begin
+      fail({$sformatf("read after a register port reset at cycle %0d of a transfer of 0x%03h", delay, flight_address),
+            $sformatf(" returns 0x%08h, the word holds 0x%08h", value, first_value)});
+    end
+    reg_drop();
+    access_count++;
+    if (first_write) begin
+      check_read(AddressAlign, first_value, 32'hFF,
+                 $sformatf("ALIGN written after a register port reset at cycle %0d of a transfer of 0x%03h", delay,
+                           flight_address));
+      shadow_value[shadow_find(AddressAlign)] = first_value;
+    end
+
+    // The word in flight holds its old value or the written one
+    reg_read(flight_address, value);
+    value = value & field_mask(flight_address);
+    if (value != (shadow_value[index] & field_mask(flight_address))) begin
+      if (flight_write && value == (flight_value & field_mask(flight_address))) begin
+        shadow_value[index] = flight_value;
+      end else begin
+        fail($sformatf("word 0x%03h in flight reads 0x%08h, neither 0x%08h nor the write of 0x%08h", flight_address,
+                       value, shadow_value[index], flight_value));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
