@@ -26,7 +26,7 @@ include flow/flow.mk
 
 # Everything that CI runs on a landing
 ci: model-test
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
 
 clean:

@@ -1,6 +1,9 @@
 Mljet-DPD specification
 =======================
 
+The RTL is frozen at commit a36bf50. A later RTL change needs a reason from a
+report, a review or a failing test, and is listed here.
+
 Mljet-DPD is the transmit linearizer and echo canceller of a single-channel
 DVB-T2 gap-filler exciter. It is one flat block, ``mljet_dpd``, on IHP SG13G2.
 It runs from one core clock of 137.14 MHz (``clk_core``, 7.29 ns) and holds
