@@ -23,6 +23,16 @@ coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
 include flow/flow.mk
+include scripts/checks.mk
+
+# Own checks of what the sign-off command does not measure
+OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-audit check-audit-bad \
+  check-four-state check-four-state-bad check-utilization check-clocks
+
+# Rebuild every result from a clean checkout, then sign off
+signoff: flow-final
+	$(MAKE) -k $(OWN_CHECKS) 2>&1 | tee build/own_checks.log
+	signoff run $(CONFIG) -j 12 --out build/signoff/mljet_dpd
 
 # Everything that CI runs on a landing
 ci: model-test

@@ -2,7 +2,7 @@
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_RTL ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_SCRIPTS := $(FLOW_ROOT)/flow/scripts
 FLOW_ENV := PROJECT_ROOT=$(FLOW_ROOT) BUILD_DIR=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) QT_QPA_PLATFORM=offscreen
@@ -41,6 +41,21 @@ $(FLOW_BUILD)/place.inputs: FORCE
 $(FLOW_BUILD)/groute.inputs: FORCE
 	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/groute.tcl $(FLOW_SCRIPTS)/congestion_image.tcl $(COMMON_TCL),groute)
 
+$(FLOW_BUILD)/stitch.inputs: FORCE
+	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/stitch.tcl $(COMMON_TCL) $(FLOW_SDC),stitch)
+
+$(FLOW_BUILD)/cts.inputs: FORCE
+	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/cts.tcl $(COMMON_TCL) $(FLOW_SDC),cts)
+
+$(FLOW_BUILD)/route.inputs: FORCE
+	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/route.tcl $(COMMON_TCL) $(FLOW_SDC),route)
+
+$(FLOW_BUILD)/eco.inputs: FORCE
+	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/layout_image.tcl $(COMMON_TCL) $(FLOW_SDC),eco)
+
+$(FLOW_BUILD)/gds.inputs: FORCE
+	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/stream_gds.sh $(FLOW_ROOT)/flow/config.mk,gds)
+
 # Synthesis
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
 	rm -rf $(FLOW_BUILD)/orfs
@@ -66,12 +81,38 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/place.inputs $(FLOW_BUILD)/floorplan.odb
 $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.inputs $(FLOW_BUILD)/placed.odb
 	$(FLOW_RUN) groute $(FLOW_SCRIPTS)/groute.tcl
 
+# Scan chain stitching
+$(FLOW_BUILD)/stitched.odb: $(FLOW_BUILD)/stitch.inputs $(FLOW_BUILD)/placed.odb
+	$(FLOW_RUN) stitch $(FLOW_SCRIPTS)/stitch.tcl
+
+# Clock tree and timing repair
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs $(FLOW_BUILD)/stitched.odb
+	$(FLOW_RUN) cts $(FLOW_SCRIPTS)/cts.tcl
+
+# Global and detailed route, antennas and fill
+$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/route.inputs $(FLOW_BUILD)/cts.odb
+	$(FLOW_RUN) route $(FLOW_SCRIPTS)/route.tcl
+
+# Last repairs on extracted parasitics, final database, DEF and netlist
+$(FLOW_BUILD)/final/final.odb: $(FLOW_BUILD)/eco.inputs $(FLOW_BUILD)/routed.odb
+	$(FLOW_RUN) eco $(FLOW_SCRIPTS)/eco.tcl
+
+# Stream the GDS from the final DEF
+$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/gds.inputs $(FLOW_BUILD)/final/final.odb
+	$(FLOW_ENV) $(FLOW_SCRIPTS)/stream_gds.sh
+
 .PHONY: flow-synth flow-scan flow-floorplan flow-place flow-groute
+.PHONY: flow-stitch flow-cts flow-route flow-eco flow-final
 flow-synth: $(FLOW_BUILD)/synth.v
 flow-scan: $(FLOW_BUILD)/scan.odb
 flow-floorplan: $(FLOW_BUILD)/floorplan.odb
 flow-place: $(FLOW_BUILD)/placed.odb
 flow-groute: $(FLOW_BUILD)/groute.odb
+flow-stitch: $(FLOW_BUILD)/stitched.odb
+flow-cts: $(FLOW_BUILD)/cts.odb
+flow-route: $(FLOW_BUILD)/routed.odb
+flow-eco: $(FLOW_BUILD)/final/final.odb
+flow-final: $(FLOW_BUILD)/final/final.gds
 
 # Floorplan and scan check
 .PHONY: check-floorplan check-floorplan-bad
@@ -93,4 +134,5 @@ check-floorplan-bad: $(FLOW_BUILD)/placed.odb
 # Continuous integration through placement
 .PHONY: ci-flow
 ci-flow: check-floorplan check-floorplan-bad
-	cd $(FLOW_ROOT) && signoff run signoff/mljet_dpd.toml --early $(FLOW_BUILD)/placed.odb
+	cd $(FLOW_ROOT) && signoff run signoff/mljet_dpd.toml --early $(FLOW_BUILD)/placed.odb \
+	  --out build/signoff/early

@@ -81,6 +81,17 @@ the fix.
      - not run
      - 731,777
      - `Tie nets <r04_tie_nets.rst>`_
+   * - 7
+     - design RTL, one lane, eight scan chains
+     - clock tree
+     - 0.002
+     - 0.000
+     - 0.040
+     -
+     - not run
+     - 761,872
+     - `Scan chains and shared tie cells <r07_scan_chains.rst>`_,
+       `Clock tree <r08_clock_tree.rst>`_
 
 Runtimes of run 6 on four threads: synthesis about 2 minutes, scan
 replacement and floorplan 11 seconds, placement 4.6 minutes, global route

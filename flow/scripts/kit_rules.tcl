@@ -112,3 +112,56 @@ proc reserve_metal5_tracks {} {
   puts "Reserved Metal5 tracks: [llength $reserved] between [llength $straps] straps"
   return $reserved
 }
+
+# Remove fill from the sites beside padded cells
+# A removed filler is rebuilt from one-site fillers on its other sites.
+proc remove_padded_fill {} {
+  set block [ord::get_db_block]
+  set padded [padded_masters]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set fills [dict create]
+  set keep_free [dict create]
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {[string match sg13g2_fill_* $name]} {
+      dict lappend fills [$box yMin] $inst
+    } elseif {$name in $padded} {
+      dict set keep_free [list [$box yMin] [expr {[$box xMin] - $site_width}]] 1
+      dict set keep_free [list [$box yMin] [$box xMax]] 1
+    }
+  }
+  set one_site [[ord::get_db] findMaster sg13g2_fill_1]
+  set removed 0
+  set rebuilt 0
+  dict for {y row_fills} $fills {
+    foreach inst $row_fills {
+      set box [$inst getBBox]
+      set hit 0
+      for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+        if {[dict exists $keep_free [list $y $x]]} {
+          set hit 1
+        }
+      }
+      if {!$hit} {
+        continue
+      }
+      set orient [$inst getOrient]
+      set x_min [$box xMin]
+      set x_max [$box xMax]
+      odb::dbInst_destroy $inst
+      incr removed
+      for {set x $x_min} {$x < $x_max} {incr x $site_width} {
+        if {[dict exists $keep_free [list $y $x]]} {
+          continue
+        }
+        set fill [odb::dbInst_create $block $one_site "padding_fill_$rebuilt"]
+        $fill setOrient $orient
+        $fill setLocation $x $y
+        $fill setPlacementStatus PLACED
+        incr rebuilt
+      }
+    }
+  }
+  puts "Fill beside padded cells: $removed fillers removed, $rebuilt one-site fillers rebuilt"
+}

@@ -18,6 +18,45 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 set place_density 0.60
 global_placement -timing_driven -density $place_density
 
+# Pull each SRAM read register to its data pin
+# Timing-driven placement drew some read registers hundreds of microns from
+# the SRAM, and an SRAM output may drive only 64 fF, which repair_design does
+# not buffer.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height [expr {round(3.78 * $dbu)}]
+set pulled 0
+foreach sram [sram_instances] {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set flop [$load getInst]
+    if {![string match sg13g2_*df* [[$flop getMaster] getName]] || [[$load getMTerm] getName] ne "D"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {[$sram getOrient] eq "R0"} {
+      set flop_y [expr {$pin_y - 3 * $row_height}]
+    } else {
+      set flop_y [expr {$pin_y + 2 * $row_height}]
+    }
+    $flop setLocation [expr {$pin_x - [[$flop getMaster] getWidth] / 2}] $flop_y
+    incr pulled
+  }
+}
+puts "SRAM read registers pulled to their pins: $pulled"
+
 # Repair slew, capacitance and fanout
 # The margin keeps the SRAM outputs under their 64 fF limit once routed.
 estimate_parasitics -placement

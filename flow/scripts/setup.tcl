@@ -82,3 +82,34 @@ proc report_unit_cells {tag} {
   puts $file $line
   close $file
 }
+
+# Clock insertion delay and skew at each corner
+# The figures are OpenSTA's clock latency report over every register and SRAM
+# clock pin: late arrivals carry the 5% late derate and early ones the early
+# derate, so the skew holds about a tenth of the insertion delay from derates.
+proc report_clock_tree_figures {tag} {
+  set file [open $::build_dir/reports/${tag}_clock.rpt w]
+  foreach corner {slow fast} {
+    foreach clock {clk_core clk_reg} {
+      sta::redirect_string_begin
+      report_clock_latency -clocks $clock -scenes $corner -include_internal_latency -digits 3
+      set text [sta::redirect_string_end]
+      puts $file "Corner $corner\n$text"
+      if {![regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n\s+([-0-9.]+) skew} $text -> early late skew]} {
+        utl::error FLW 30 "No clock latency for $clock at $corner"
+      }
+      puts [format "Clock %s at %s: insertion %.3f to %.3f ns, skew %.3f ns" $clock $corner $early $late $skew]
+    }
+  }
+  close $file
+}
+
+# Setup and hold summary
+proc report_stage_timing {tag} {
+  set setup_wns [sta::worst_slack -max -corner slow]
+  set setup_tns [sta::total_negative_slack -max -corner slow]
+  set hold_slow [sta::worst_slack -min -corner slow]
+  set hold_fast [sta::worst_slack -min -corner fast]
+  puts [format "Timing after %s: setup at slow WNS %.3f ns, TNS %.3f ns; hold WNS %.3f ns at slow, %.3f ns at fast" \
+    $tag $setup_wns $setup_tns $hold_slow $hold_fast]
+}

@@ -79,6 +79,21 @@ if {$::scan_enable_free} {
   set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 }
 
+# Scan chains
+# Chains 0 to 6 shift on clk_core and chain 7 on clk_reg. scan_en deselects
+# every scan input in func, and the last flop of each chain is functional, so
+# the ports keep the tester's budget on their own chain's clock.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -max 2.0 $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_outside -max 2.0 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_input_delay {*}$reg_outside -max 2.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$reg_outside -max 2.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[7]}]
+
 # Register request
 # reg_req is asynchronous to both clocks and reaches the logic only through
 # two-flop synchronizers. Give it the register clock as its start, bound its

@@ -38,12 +38,17 @@ set reg_outside [at_mean_arrival clk_reg]
 set tester_budget 10.0
 
 # Scan chains
-set scan_in_ports [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -max $tester_budget $scan_in_ports
-set_input_delay {*}$core_outside -min 0.0 $scan_in_ports
-set scan_out_ports [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -max $tester_budget $scan_out_ports
-set_output_delay {*}$core_outside -min 0.0 $scan_out_ports
+# Chains 0 to 6 shift on clk_core and chain 7 on clk_reg.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -max $tester_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_outside -max $tester_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_input_delay {*}$reg_outside -max $tester_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$reg_outside -max $tester_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # Data ports on the core clock
 set core_in_ports [get_ports {rx_i[*] rx_q[*] rx_valid itp_in_i[*] itp_in_q[*] itp_in_valid obs_i[*] obs_q[*] obs_valid}]

@@ -1,0 +1,53 @@
+# Clock tree and timing repair
+
+source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/kit_rules.tcl
+
+load_stage stitched
+set ::scan_enable_free 1
+read_constraints func
+set_parasitics_model
+set_dont_use $dont_use_cells
+
+# Build the tree
+# The kit's fanout limit of 8 binds the clock nets too, so leaf clusters hold
+# eight sinks at most. The double-spacing rule goes on the trunk nets before
+# global route, since a rule applied here stops timing repair (ODB-0445).
+repair_clock_inverters
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -balance_levels -apply_ndr none -repair_clock_nets
+set_placement_padding -global -left 0 -right 0
+apply_padding
+detailed_placement
+
+# Time with the built tree
+# Port budgets follow the tree from here on.
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+report_clock_tree_figures cts_built
+
+# Repair setup, then hold at both corners
+# The SRAM inputs need up to 0.97 ns of hold at the slow corner, so delay
+# cells stand in front of them.
+repair_design -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.04 -setup_margin 0.0
+apply_padding
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_unit_cells cts
+report_clock_tree_figures cts
+report_stage_timing cts
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout input_pin} -digits 3 > $build_dir/reports/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout input_pin} -digits 3 > $build_dir/reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/cts_electrical.rpt
+
+write_db $build_dir/cts.odb
+write_sdc $build_dir/cts.sdc

@@ -1,0 +1,158 @@
+# Last repairs on extracted parasitics
+
+source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/kit_rules.tcl
+
+load_stage routed
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_constraints func
+set_dont_use $dont_use_cells
+apply_padding
+set block [ord::get_db_block]
+set final_dir $build_dir/final
+
+# Layers and capacity as in the route stage
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+file mkdir $final_dir
+
+# Extract a routed database in a session of its own
+# Extraction drops the router's patches from the database it runs on, so the
+# session that writes the final database never extracts.
+proc read_extracted {db_file spef_file} {
+  puts "Extracting $db_file"
+  exec env EXTRACT_DB=$db_file EXTRACT_SPEF=$spef_file \
+    openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+    $::project_root/flow/scripts/extract.tcl >& $::build_dir/logs/extract.log
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+# Count what is left to repair
+proc count_violations {} {
+  set count 0
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      if {[sta::worst_slack -$check -corner $corner] < 0.0} {
+        incr count
+      }
+    }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [sta::redirect_string_end]
+  incr count [regexp -all {VIOLATED} $text]
+  incr count [check_antennas]
+  return $count
+}
+
+# Read the routed parasitics
+read_extracted $build_dir/routed.odb $final_dir/routed.spef
+report_stage_timing extracted
+set left [count_violations]
+puts "Violations left after routing: $left"
+
+if {$left > 0} {
+  # Note every placed cell and its master
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # Take the trunk rule off during repair
+  # Repair and incremental global route have stopped on clock nets that carry
+  # a non-default rule (ODB-0445, GRT-0183).
+  set trunk_nets {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend trunk_nets [list $net [$net getNonDefaultRule]]
+      $net setNonDefaultRule NULL
+    }
+  }
+
+  # Repair on the extracted parasitics
+  remove_fillers
+  global_route -start_incremental
+  repair_design -cap_margin 10
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100
+  repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+  apply_padding
+  detailed_placement
+
+  # Unroute every net on a new, moved or resized cell
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO nets unrouted: [dict size $touched]"
+  global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+  foreach item $trunk_nets {
+    lassign $item net rule
+    $net setNonDefaultRule $rule
+  }
+
+  # Route the changed nets
+  # Markers that the route stage could not clear stay stubborn here too, so
+  # the router stops after ten rounds.
+  set route_args [list -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    detailed_route {*}$route_args
+  }
+
+  # Fill again
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  remove_padded_fill
+  global_connect
+  check_placement -verbose
+}
+
+# Write the final views
+write_db $final_dir/final.odb
+write_def $final_dir/final.def
+write_verilog $final_dir/final.v
+write_sdc $final_dir/final.sdc
+
+# Report on the final parasitics
+if {$left > 0} {
+  read_extracted $final_dir/final.odb $final_dir/final.spef
+} else {
+  file copy -force $final_dir/routed.spef $final_dir/final.spef
+}
+report_stage_timing final
+report_clock_tree_figures final
+puts "Violations left in the final database: [count_violations]"
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout input_pin} -digits 3 > $build_dir/reports/final_setup.rpt
+report_checks -path_delay min -corner slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout input_pin} -digits 3 > $build_dir/reports/final_hold_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout input_pin} -digits 3 > $build_dir/reports/final_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final_electrical.rpt
+check_antennas -report_file $build_dir/reports/final_antennas.rpt
+
+# Draw the layout
+gui::show "source $project_root/flow/scripts/layout_image.tcl" false

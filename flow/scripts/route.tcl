@@ -1,0 +1,102 @@
+# Global and detailed route, antennas and fill
+
+source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/kit_rules.tcl
+
+load_stage cts
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_constraints func
+set_parasitics_model
+set_dont_use $dont_use_cells
+apply_padding
+set block [ord::get_db_block]
+
+# Layers and capacity
+# Signals use Metal2 to TopMetal1 and never TopMetal2, and trunk nets Metal4
+# and Metal5 only. Lower capacity on Metal2 and Metal3 leaves room for pin
+# access in detailed routing.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+# Route globally
+global_route -congestion_iterations 50 \
+  -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing global_route
+
+# Repair antennas on the global routes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+
+# Give the trunk nets the double-spacing rule
+# A trunk net drives clock buffers and gates only, no register or SRAM clock
+# pin. The global router keeps exactly these nets to the clock layers. The
+# rule goes on after global route: with it, the global router ran 50 rounds
+# without clearing overflow, then dropped the rule from a capture trunk net
+# and started 50 more.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads 0
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    incr loads
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_*df* [$master getName]]} {
+      set leaf 1
+    }
+  }
+  if {$loads && !$leaf} {
+    assign_ndr -ndr clock_double_space -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "Trunk nets on the double-spacing rule: $trunk_nets"
+write_db $build_dir/route_global.odb
+
+# Route in detail
+# From the sixth round on, about 40 markers stayed and each round took three
+# to four minutes, so the router stops after 16 rounds and reports the rest.
+set route_args [list -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 4 \
+  -droute_end_iter 16 -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas left by the detailed routes
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas]
+  puts "Antenna round $round: $violations violating nets"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 8 -verbose 1
+}
+
+# Keep the routed database before fill
+write_db $build_dir/route_detailed.odb
+
+# Fill every free site but the padded neighbours
+# The detailed placer keeps one empty site beside each padded cell, and the
+# fill must leave it empty too. Decap cells stay out.
+apply_padding
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+remove_padded_fill
+global_connect
+check_placement -verbose
+
+# Report
+estimate_parasitics -global_routing
+report_stage_timing route
+report_clock_tree_figures route
+check_antennas -report_file $build_dir/reports/route_antennas.rpt
+write_db $build_dir/routed.odb

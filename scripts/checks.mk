@@ -1,0 +1,99 @@
+# Mljet-DPD sign-off scripts
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(CHECKS_ROOT)/build/flow
+CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
+CHECKS_THREADS := 3
+CHECKS_ENV := PROJECT_ROOT=$(CHECKS_ROOT) BUILD_DIR=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen
+CHECKS_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS)
+CHECKS_SCRIPTS := $(CHECKS_ROOT)/scripts
+CHECKS_CASES := $(CHECKS_ROOT)/tests/cases
+
+# Inputs
+SCAN_DB ?= $(FLOW_BUILD)/final/final.odb
+SCAN_CHAIN_REPORT ?= $(FLOW_BUILD)/scan_chains.txt
+AUDIT_DB ?= $(FLOW_BUILD)/final/final.odb
+CLOCK_DB ?= $(FLOW_BUILD)/cts.odb
+CLOCK_SPEF ?=
+FOUR_STATE_NETLIST ?= $(FLOW_BUILD)/synth.v
+
+# Commands
+SCAN_SIM := $(CHECKS_ENV) $(CHECKS_SCRIPTS)/scan_shift_sim --threads $(CHECKS_THREADS)
+AUDIT := $(CHECKS_ENV) $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/audit_manufacturability.tcl
+FOUR_STATE_SIM := $(CHECKS_ENV) $(CHECKS_SCRIPTS)/four_state_sim
+SCAN_BAD := $(CHECKS_BUILD)/scan_bad
+AUDIT_BAD := $(CHECKS_BUILD)/audit_bad
+FOUR_STATE_BAD := $(CHECKS_BUILD)/four_state_bad
+
+# Expect a check to fail for a given reason
+# The arguments are the command, a pattern that its output must hold, and the log.
+define expect_failure
+	@if $(1) > $(3) 2>&1; then cat $(3); echo "FAIL: the check passed a damaged input ($(3))"; exit 1; fi
+	@grep -E '^FAIL' $(3)
+	@if ! grep -E -q '$(2)' $(3); then echo "FAIL: the check failed for another reason ($(3))"; exit 1; fi
+	@echo "Rejected as expected: $(notdir $(3))"
+endef
+
+.PHONY: check-scan check-scan-bad check-audit check-audit-bad check-four-state check-four-state-bad
+.PHONY: check-utilization check-clocks
+
+# Scan shift simulation on the stitched database
+check-scan:
+	$(SCAN_SIM) --db $(SCAN_DB) --work $(CHECKS_BUILD)/scan \
+	  $(if $(wildcard $(SCAN_CHAIN_REPORT)),--chain-report $(SCAN_CHAIN_REPORT))
+
+# Break one chain link, then hold one flop out of shift
+check-scan-bad:
+	mkdir -p $(SCAN_BAD)
+	$(CHECKS_ENV) SCAN_DB=$(SCAN_DB) DAMAGE_DIR=$(SCAN_BAD) openroad -no_init -no_splash -exit -threads 1 \
+	  $(CHECKS_CASES)/scan_damage.tcl
+	$(call expect_failure,$(SCAN_SIM) --netlist $(SCAN_BAD)/broken_link.v --work $(SCAN_BAD)/broken_link,FAIL: scan shift: chain [0-9]+: after,$(SCAN_BAD)/broken_link.log)
+	$(call expect_failure,$(SCAN_SIM) --netlist $(SCAN_BAD)/scan_enable_low.v --work $(SCAN_BAD)/scan_enable_low,FAIL: scan shift: chain [0-9]+: [0-9]+ of [0-9]+ bits wrong,$(SCAN_BAD)/scan_enable_low.log)
+
+# Manufacturability audit on the routed database
+check-audit:
+	AUDIT_DB=$(AUDIT_DB) $(AUDIT)
+
+# Plant one violation of each kind, each in its own copy of the database
+# Each count must rise above its value on the original database.
+AUDIT_CASES := trunk_on_metal3 trunk_crowded padded_neighbour reserved_track top_metal2
+AUDIT_TITLE_trunk_on_metal3 := Clock trunk segments off Metal4 and Metal5
+AUDIT_TITLE_trunk_crowded := Clock trunk segments closer than double spacing
+AUDIT_TITLE_padded_neighbour := Padded cells with an occupied neighbour site
+AUDIT_TITLE_reserved_track := Shapes on reserved Metal5 tracks
+AUDIT_TITLE_top_metal2 := Shapes on TopMetal2
+
+check-audit-bad:
+	mkdir -p $(AUDIT_BAD)
+	$(CHECKS_ENV) AUDIT_DB=$(AUDIT_DB) DAMAGE_DIR=$(AUDIT_BAD) openroad -no_init -no_splash -exit -threads 1 \
+	  $(CHECKS_CASES)/audit_damage.tcl
+	-AUDIT_DB=$(AUDIT_DB) $(AUDIT) > $(AUDIT_BAD)/original.log 2>&1
+	@for case in $(AUDIT_CASES); do \
+	  echo "Auditing $(AUDIT_BAD)/$$case.odb"; \
+	  AUDIT_DB=$(AUDIT_BAD)/$$case.odb $(AUDIT) > $(AUDIT_BAD)/$$case.log 2>&1; \
+	done
+	@status=0; \
+	$(foreach case,$(AUDIT_CASES),python3 $(CHECKS_CASES)/audit_expect.py $(AUDIT_BAD)/original.log \
+	  $(AUDIT_BAD)/$(case).log "$(AUDIT_TITLE_$(case))" || status=1;) \
+	exit $$status
+
+# Four-state reset simulation of the synthesized netlist
+check-four-state:
+	$(FOUR_STATE_SIM) --netlist $(FOUR_STATE_NETLIST) --work $(CHECKS_BUILD)/four_state
+
+# Leave one control output undriven, then one flop without its reset
+check-four-state-bad:
+	mkdir -p $(FOUR_STATE_BAD)
+	python3 $(CHECKS_CASES)/four_state_damage.py open-output $(FOUR_STATE_NETLIST) $(FOUR_STATE_BAD)/open_output.v
+	python3 $(CHECKS_CASES)/four_state_damage.py no-reset $(FOUR_STATE_NETLIST) $(FOUR_STATE_BAD)/no_reset.v
+	$(call expect_failure,$(FOUR_STATE_SIM) --netlist $(FOUR_STATE_BAD)/open_output.v --work $(FOUR_STATE_BAD)/open_output,FAIL: four-state: [1-9][0-9]* samples with an unknown,$(FOUR_STATE_BAD)/open_output.log)
+	$(call expect_failure,$(FOUR_STATE_SIM) --netlist $(FOUR_STATE_BAD)/no_reset.v --work $(FOUR_STATE_BAD)/no_reset,FAIL: four-state: [1-9][0-9]* samples with an unknown,$(FOUR_STATE_BAD)/no_reset.log)
+
+# Utilization at floorplan, placement and the final database
+check-utilization:
+	$(CHECKS_ENV) openroad -no_init -no_splash -exit -threads 1 $(CHECKS_SCRIPTS)/utilization.tcl
+
+# Clock insertion delay and skew at three corners
+check-clocks:
+	$(CHECKS_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) openroad -no_init -no_splash -exit -threads 1 \
+	  $(CHECKS_SCRIPTS)/clock_report.tcl
