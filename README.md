@@ -18,32 +18,42 @@ is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period, `clk_core` | 7.29 ns | setup WNS +0.017 ns after placement, -0.774 ns after global route, slow corner | flow run 6 |
-| Setup and hold uncertainty | 0.22 ns, 0.05 ns | in both SDC files | |
+| Clock period, `clk_core` | 7.29 ns | setup WNS +0.002 ns, TNS 0 after the clock tree and repair, slow corner, estimated parasitics | flow run 7 |
+| Hold | 0 ns slack | WNS +0.171 ns at slow, +0.040 ns at fast, after the clock tree | flow run 7 |
+| Setup and hold uncertainty | 0.22 ns, 0.05 ns | in both SDC files | `signoff --early` passes `sdc` |
 | Port budgets (rx 3.3, itp 3.6, dac and obs 2.6, reg 10 ns) | as listed | in both SDC files, from the mean clock arrival | `signoff --early` |
-| Utilization of the L-shaped core | 51% at the start | 50.8% at floorplan, 53.1% after placement | flow run 6 |
-| Global-route overflow | 0 | 0 | flow run 6 |
+| Utilization of the L-shaped core | 51% at the start | 50.8% at floorplan, 53.2% after placement | `make check-utilization` |
+| Global-route overflow | 0 | 0 | flow runs 6 and 7 |
+| Clock insertion delay, `clk_core` | 2.7 ns | 2.560 ns at slow, 1.642 ns at typical, 1.139 ns at fast | `make check-clocks` on the clock tree database |
+| Clock skew, `clk_core` | 0.6 ns | 0.407 ns at slow, 0.248 ns at typical, 0.203 ns at fast | `make check-clocks` |
 | Predistorter sample interval | 3 cycles | 3 | bench workload |
 | Channel sample interval | 15 cycles | 15 | bench workload |
 | Predistorter latency | 15 cycles | 11 | bench workload |
 | Canceller latency | 22 cycles | 1 | bench workload |
-| Clock insertion delay, skew | 2.7 ns, 0.6 ns | not yet measured | |
+| Scan shift through all eight chains | every chain | 7 chains of 731 or 732 flops and one of 85 shift through | `make check-scan` on the clock tree database |
+| Control outputs known after reset | no X | none unknown | `make check-four-state` |
 | Static IR drop per rail | 2% | not yet measured | |
-| Manufacturability audit | 0, 0, 0 | not yet run | |
+| Manufacturability audit | 0, 0, 0 | not yet run on a routed database | |
+| Sign-off checks on the clock tree netlist | pass | size, structure, crossings, gate simulation, equivalence and RTL match pass | `signoff --only` on the clock tree database |
 
-Figures come from commit a36bf50 and the runs it names in
-[runs/README.rst](runs/README.rst).
+Figures come from the commit that adds this table and from the runs named
+in [runs/README.rst](runs/README.rst). Those on the clock tree database rest
+on estimated parasitics and are not sign-off figures.
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the full-size RTL with one
-canceller lane, the reference model, the top-level bench (ten runs, all
-passing under `signoff run --only lock,design,bench`), coverage and the
-mutant bars, the constraints for both modes, and the flow from synthesis
-through global route with no overflow.
+canceller lane (frozen at a36bf50), the reference model, the top-level bench
+(eleven runs, all passing under `signoff run --only lock,design,bench`),
+coverage and the mutant bars, the constraints for both modes, and the flow
+from synthesis through scan stitching and the clock tree, with the own scripts
+for scan shift, four-state reset, utilization and clock insertion passing.
 
-Open: scan chain stitching, clock tree, detailed routing, GDS and the full
-sign-off run. Open items are listed in `signoff/pending`.
+Open: detailed routing, the GDS, the manufacturability audit on the routed
+database, the drop analysis and the full sign-off run. The block is not
+signed off. Known weaknesses are listed in tb/README.rst (mutants that no
+run catches) and in the runs records (reserved Metal5 tracks beside the
+TopMetal1 via stacks, trunk spacing on Metal5).
 
 ## Using the repository
 
