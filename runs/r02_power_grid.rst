@@ -67,3 +67,14 @@ pitch above or below it. No supply shape lies on a reserved track, but the
 nearest pad edge is 0.01 um from a minimum-width wire there, under the 0.21 um
 spacing. A wire that the chip routes on such a track would break spacing
 beside each TopMetal1 strap. This is not resolved by the grid alone.
+
+Open
+----
+
+No supply shape lies on a reserved Metal5 track, but every rail has a
+reserved track one pitch away, and the Metal5 pads of the via stacks under
+the TopMetal1 straps end 0.01 um from a minimum-width wire on that track,
+below the 0.21 um spacing. A chip wire on a reserved track would therefore
+break spacing at each TopMetal1 strap crossing. The grid alone does not
+solve this. The audit counts shapes on the tracks, which this case does not
+place, so it passes while the weakness stands.
