@@ -36,8 +36,8 @@ is not signed off.
 | Manufacturability audit | 0, 0, 0 | not yet run on a routed database | |
 | Sign-off checks on the clock tree netlist | pass | size, structure, crossings, gate simulation, equivalence and RTL match pass | `signoff --only` on the clock tree database |
 
-Figures come from the commit that adds this table and from the runs named
-in [runs/README.rst](runs/README.rst). Those on the clock tree database rest
+Figures come from commit d5b1cea (RTL frozen at a36bf50) and from the runs
+named in [runs/README.rst](runs/README.rst). Those on the clock tree database rest
 on estimated parasitics and are not sign-off figures.
 
 ## What is closed and what is open
