@@ -96,3 +96,9 @@ the fix.
 Runtimes of run 6 on four threads: synthesis about 2 minutes, scan
 replacement and floorplan 11 seconds, placement 4.6 minutes, global route
 1.1 minutes, and 8.5 minutes from RTL to global route.
+
+The lane count was decided by two syntheses before run 6, recorded in
+`Canceller lane count <r00_lane_count.rst>`_. Run 8, the detailed route of
+run 7's clock tree database, was still running when this table was last
+written, and `Routing, trunk rule and fill <r09_route.rst>`_ gives what it
+had decided by then.
