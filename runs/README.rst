@@ -101,4 +101,14 @@ The lane count was decided by two syntheses before run 6, recorded in
 `Canceller lane count <r00_lane_count.rst>`_. Run 8, the detailed route of
 run 7's clock tree database, was still running when this table was last
 written, and `Routing, trunk rule and fill <r09_route.rst>`_ gives what it
-had decided by then.
+had decided by then. Its detailed route ended after 16 iterations and 54
+minutes on eight threads with 29 router violations, 2,358,441 um of wire
+(none on TopMetal2) and 337,762 vias, and the first antenna check found 72
+violating nets, which the stage then went on to repair::
+
+   [INFO DRT-0199]   Number of violations = 29.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length on LAYER TopMetal2 = 0 um.
+   Antenna round 1: 72 violating nets
+
+The run was stopped there, so no routed database was saved.
