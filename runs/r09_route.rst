@@ -49,7 +49,97 @@ refused::
 
    [ERROR ODB-0137] In argument -clock_layers, min routing layer is greater than max routing layer.
 
-The trunks therefore route on Metal4 and Metal5 under the rule.
+The trunks therefore carry the rule with the clock range of Metal4 and
+Metal5, and the detailed router finds no legal Metal5 track for them. It
+left Metal5 empty and ran the horizontal trunk segments on Metal3, against
+the guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Trunk wire (um)
+     - Longest segment (um)
+   * - Metal2
+     - 1,474
+     - 34
+   * - Metal3
+     - 29,298
+     - 267
+   * - Metal4
+     - 24,296
+     - 551
+   * - Metal5
+     - 0
+     -
+
+The Metal2 segments are the stubs down to the buffer pins. The Metal3 runs
+break the rule that trunks stay on Metal4 and Metal5. Keeping them there
+takes either a Metal5 spacing in the rule that a free track can meet, or a
+reserved pattern that leaves a track at double spacing, which is a
+floorplan decision.
+
+Detailed route
+--------------
+
+The router stayed at 47 markers from its sixth round on, at three to four
+minutes a round, so the stage stops it after 16 rounds. The antenna check
+after routing found 72 nets, and two rounds of repair_antennas with a short
+detailed route each cleared them, with 114 diodes and one jumper. One diode
+landed beside a padded cell, so the stage legalizes once more and routes the
+moved diode's net again. The first full run of the stage stopped at the
+placement check for this reason, and the added steps then ran on its saved
+detailed-route database::
+
+   Moved off a padded site: ANTENNA_40
+   [INFO DRT-0199]   Number of violations = 37.
+   [INFO ANT-0002] Found 0 net violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - Count
+     - Where
+   * - Metal5 spacing to a reserved track
+     - 24
+     - west half, between y of 500 and 860 um
+   * - Metal5 spacing to a strap
+     - 1
+     - west half
+   * - Metal4 short to a supply via stack
+     - 12
+     - around (640, 700) to (700, 810)
+
+The Metal5 markers sit at vias. TopVia1 has a Metal5 pad of 0.62 um, and
+Via4 pads are wider than the wire, so a pad on a free track one pitch from a
+reserved track lacks spacing. On an earlier pass the Metal5 markers stood at
+TopVia1 pads of nets that cross the LUT and capture SRAMs on TopMetal1, and
+Metal4 shorts at the capture SRAMs' supply pins. Routing signals without
+TopMetal1, with Metal4 closed over the SRAMs, overflowed global route by
+115, so TopMetal1 stays open to signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS at slow after global route (ns)
+     - -0.834
+   * - Setup TNS at slow after global route (ns)
+     - -70.466
+   * - Hold WNS at slow and fast after global route (ns)
+     - 0.076, -0.024
+   * - Overflow
+     - 0
+   * - Router markers
+     - 37
+   * - Antenna violations
+     - 0
+   * - Wire length (um)
+     - 2,353,000
+   * - Stage time on eight threads
+     - 98 minutes, and 12 for the last legalizing pass
 
 Fill
 ----

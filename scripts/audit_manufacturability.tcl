@@ -127,17 +127,17 @@ while {[llength $pending]} {
     if {!$passes} {
       continue
     }
-    set outputs {}
+    set driven_nets {}
     foreach output [$inst getITerms] {
       set output_net [$output getNet]
       if {[$output isOutputSignal] && $output_net ne "NULL"
           && [$output_net getITermCount] + [$output_net getBTermCount] > 1} {
-        lappend outputs $output_net
+        lappend driven_nets $output_net
       }
     }
-    if {[llength $outputs]} {
+    if {[llength $driven_nets]} {
       dict set trunk_nets [$net getName] $net
-      lappend pending {*}$outputs
+      lappend pending {*}$driven_nets
     }
   }
 }
@@ -560,12 +560,21 @@ dict for {y row} $rows {
 puts "Padded cells placed: $padded_count"
 
 # Count shapes on reserved Metal5 tracks and on TopMetal2
+# A shape within the minimum spacing of a reserved track's wire would break
+# spacing as soon as the chip routes that track, so it counts apart.
+set minimum_spacing [$metal5 getSpacing]
 set on_reserved {}
+set beside_reserved {}
 foreach shape [dict get $layer_shapes Metal5] {
   lassign $shape x0 y0 x1 y1 kind owner
   set hits [reserved_tracks_hit $y0 $y1]
   if {[llength $hits]} {
     lappend on_reserved "$owner $kind [box_text [list $x0 $y0 $x1 $y1]] on track at [um [dict get $reserved [lindex $hits 0]]]"
+    continue
+  }
+  set near [reserved_tracks_hit [expr {$y0 - $minimum_spacing + 1}] [expr {$y1 + $minimum_spacing - 1}]]
+  if {[llength $near]} {
+    lappend beside_reserved "$owner $kind [box_text [list $x0 $y0 $x1 $y1]] beside track at [um [dict get $reserved [lindex $near 0]]]"
   }
 }
 set on_top_metal2 {}
@@ -581,6 +590,7 @@ foreach {title items} [list \
   "Clock trunk segments closer than double spacing" [dict values $crowded] \
   "Padded cells with an occupied neighbour site" $crowded_padding \
   "Shapes on reserved Metal5 tracks" $on_reserved \
+  "Shapes closer than minimum spacing to reserved Metal5 tracks" $beside_reserved \
   "Shapes on TopMetal2" $on_top_metal2] {
   puts "$title: [llength $items]"
   foreach item [lrange $items 0 [expr {$example_count - 1}]] {
@@ -591,6 +601,6 @@ foreach {title items} [list \
   }
 }
 if {$failed} {
-  fail_now "$failed of 5 counts are not zero"
+  fail_now "$failed of 6 counts are not zero"
 }
 puts "PASS: manufacturability: trunks, padding, reserved tracks and TopMetal2 clean"

@@ -56,11 +56,12 @@ check-audit:
 
 # Plant one violation of each kind, each in its own copy of the database
 # Each count must rise above its value on the original database.
-AUDIT_CASES := trunk_on_metal3 trunk_crowded padded_neighbour reserved_track top_metal2
+AUDIT_CASES := trunk_on_metal3 trunk_crowded padded_neighbour reserved_track beside_reserved_track top_metal2
 AUDIT_TITLE_trunk_on_metal3 := Clock trunk segments off Metal4 and Metal5
 AUDIT_TITLE_trunk_crowded := Clock trunk segments closer than double spacing
 AUDIT_TITLE_padded_neighbour := Padded cells with an occupied neighbour site
 AUDIT_TITLE_reserved_track := Shapes on reserved Metal5 tracks
+AUDIT_TITLE_beside_reserved_track := Shapes closer than minimum spacing to reserved Metal5 tracks
 AUDIT_TITLE_top_metal2 := Shapes on TopMetal2
 
 check-audit-bad:
@@ -70,7 +71,7 @@ check-audit-bad:
 	-AUDIT_DB=$(AUDIT_DB) $(AUDIT) > $(AUDIT_BAD)/original.log 2>&1
 	@for case in $(AUDIT_CASES); do \
 	  echo "Auditing $(AUDIT_BAD)/$$case.odb"; \
-	  AUDIT_DB=$(AUDIT_BAD)/$$case.odb $(AUDIT) > $(AUDIT_BAD)/$$case.log 2>&1; \
+	  AUDIT_DB=$(AUDIT_BAD)/$$case.odb $(AUDIT) > $(AUDIT_BAD)/$$case.log 2>&1 || true; \
 	done
 	@status=0; \
 	$(foreach case,$(AUDIT_CASES),python3 $(CHECKS_CASES)/audit_expect.py $(AUDIT_BAD)/original.log \

@@ -186,7 +186,7 @@ if {$unparsed && ![dict size $late]} {
   lappend failures "no clock arrival could be read"
 }
 foreach clock {clk_core clk_reg} {
-  if {![dict exists $late $clock]} {
+  if {![dict exists $late $clock] || ![dict exists $early $clock]} {
     lappend failures "$clock reaches no register"
     continue
   }

@@ -7,6 +7,7 @@ load_stage routed
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_constraints func
+set_parasitics_model
 set_dont_use $dont_use_cells
 apply_padding
 set block [ord::get_db_block]
@@ -82,6 +83,39 @@ if {$left > 0} {
   repair_design -cap_margin 10
   repair_timing -setup -setup_margin 0.02 -repair_tns 100
   repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+
+  # Buffer each SRAM input that arrives with a slow edge
+  # repair_design leaves the nets into the SRAMs alone, and a hold delay cell
+  # drove LUT1's A_MEN over a long wire at 0.89 ns against 0.60 ns.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  # insert_buffer crashed here (odb::_dbBlock::makeNewName), so the buffer
+  # is made by hand.
+  set row_height [expr {round(3.78 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set buffered 0
+  foreach {line inst_name pin_name} [regexp -all -inline -line {^(\S+/u_macro)/(\S+)\s.*VIOLATED} $text] {
+    set sram [$block findInst $inst_name]
+    set iterm [$sram findITerm $pin_name]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set offset [expr {[$sram getOrient] eq "R0" ? -2 * $row_height : 2 * $row_height}]
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_input_buffer_$buffered"]
+    $buffer setLocation $pin_x [expr {$pin_y + $offset}]
+    $buffer setPlacementStatus PLACED
+    set buffered_net [odb::dbNet_create $block "sram_input_$buffered"]
+    $iterm disconnect
+    $iterm connect $buffered_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered_net
+    incr buffered
+    puts "Buffered $inst_name/$pin_name"
+  }
+  global_connect
   apply_padding
   detailed_placement
 

@@ -85,6 +85,40 @@ for {set round 1} {$round <= 3} {incr round} {
 # Keep the routed database before fill
 write_db $build_dir/route_detailed.odb
 
+# Move antenna diodes off the padded sites
+# repair_antennas places its diodes without the padding, and one stood beside
+# a padded cell. Legalizing moves it, and its net is routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+apply_padding
+detailed_placement
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[dict get $before [$inst getName]] eq [$inst getLocation]} {
+    continue
+  }
+  puts "Moved off a padded site: [$inst getName]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+if {[dict size $touched]} {
+  detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 3 -verbose 1
+}
+
 # Fill every free site but the padded neighbours
 # The detailed placer keeps one empty site beside each padded cell, and the
 # fill must leave it empty too. Decap cells stay out.

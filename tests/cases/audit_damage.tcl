@@ -138,13 +138,16 @@ set block [[$db getChip] getBlock]
 set tech [$db getTech]
 set metal5 [$tech findLayer Metal5]
 set die [$block getDieArea]
+lassign [core_center $block] x y
 set track_y ""
 foreach obstruction [$block getObstructions] {
   set obstruction_box [$obstruction getBBox]
   if {[$obstruction_box getTechLayer] eq $metal5 && [$obstruction_box xMin] <= [$die xMin]
       && [$obstruction_box xMax] >= [$die xMax]} {
-    set track_y [expr {([$obstruction_box yMin] + [$obstruction_box yMax]) / 2}]
-    break
+    set center [expr {([$obstruction_box yMin] + [$obstruction_box yMax]) / 2}]
+    if {$track_y eq "" || abs($center - $y) < abs($track_y - $y)} {
+      set track_y $center
+    }
   }
 }
 if {$track_y eq ""} {
@@ -152,10 +155,21 @@ if {$track_y eq ""} {
   exit 1
 }
 set net [routed_signal_net $block]
-lassign [core_center $block] x
 puts "Adding a Metal5 segment of [$net getName] on the reserved track at [expr {$track_y / double([$tech getDbUnitsPerMicron])}] um"
 add_segment $block $net $metal5 $x $track_y [expr {$x + 5 * [$tech getDbUnitsPerMicron]}] $track_y
 odb::write_db $db $out_dir/reserved_track.odb
+odb::dbDatabase_destroy $db
+
+# Route a signal wire at half the minimum spacing beside a reserved track
+set db [open_copy]
+set block [[$db getChip] getBlock]
+set tech [$db getTech]
+set metal5 [$tech findLayer Metal5]
+set net [routed_signal_net $block]
+set beside_y [expr {$track_y + [$metal5 getWidth] + [$metal5 getSpacing] / 2}]
+puts "Adding a Metal5 segment of [$net getName] beside the reserved track at [expr {$track_y / double([$tech getDbUnitsPerMicron])}] um"
+add_segment $block $net $metal5 $x $beside_y [expr {$x + 5 * [$tech getDbUnitsPerMicron]}] $beside_y
+odb::write_db $db $out_dir/beside_reserved_track.odb
 odb::dbDatabase_destroy $db
 
 # Route a signal wire on TopMetal2

@@ -33,7 +33,9 @@ is not signed off.
 | Scan shift through all eight chains | every chain | 7 chains of 731 or 732 flops and one of 85 shift through | `make check-scan` on the clock tree database |
 | Control outputs known after reset | no X | none unknown | `make check-four-state` |
 | Static IR drop per rail | 2% | not yet measured | |
-| Manufacturability audit | 0, 0, 0 | not yet run on a routed database | |
+| Manufacturability audit | 0, 0, 0 | fails on the first final database: 1,064 trunk segments on Metal2 and Metal3, 40 trunk segments below double spacing, 0 padded neighbours, 0 shapes on reserved tracks, 0 on TopMetal2 | `make check-audit` |
+| Clock insertion and skew on the first final database | 2.7 ns, 0.6 ns | 2.513 ns and 0.474 ns at slow with its extracted SPEF | `make check-clocks` |
+| Utilization of the first final database | reported | 54.6% of the L-shaped core | `make check-utilization` |
 | Sign-off checks on the clock tree netlist | pass | size, structure, crossings, gate simulation, equivalence and RTL match pass | `signoff --only` on the clock tree database |
 
 Figures come from commit d5b1cea (RTL frozen at a36bf50) and from the runs
@@ -49,8 +51,11 @@ coverage and the mutant bars, the constraints for both modes, and the flow
 from synthesis through scan stitching and the clock tree, with the own scripts
 for scan shift, four-state reset, utilization and clock insertion passing.
 
-Open: detailed routing, the GDS, the manufacturability audit on the routed
-database, the drop analysis and the full sign-off run. The block is not
+Open: a first final database and GDS exist in the build folder, but the
+manufacturability audit fails on it (clock trunks leave Metal4 and Metal5 in
+detailed routing, and 18 trunk nets that also drive registers lack the
+spacing rule), and the drop analysis and the full sign-off run have not been
+made. The block is not
 signed off. Known weaknesses are listed in tb/README.rst (mutants that no
 run catches) and in the runs records (reserved Metal5 tracks beside the
 TopMetal1 via stacks, trunk spacing on Metal5).
