@@ -92,23 +92,45 @@ the fix.
      - 761,872
      - `Scan chains and shared tie cells <r07_scan_chains.rst>`_,
        `Clock tree <r08_clock_tree.rst>`_
+   * - 8
+     - as run 7
+     - detailed route, fill
+     - -0.068 extracted (-0.834 after global route)
+     - -0.068 (-70.466)
+     - 0.016
+     - 0
+     - 37
+     - 761,872
+     - `Routing, trunk rule and fill <r09_route.rst>`_
+   * - 9
+     - as run 7
+     - ECO, final views and GDS
+     - 0.045 extracted
+     - 0.000
+     - 0.036
+     - 0
+     - 39
+     - 762,761
+     - `Extracted timing, ECO and GDS <r10_final.rst>`_
 
 Runtimes of run 6 on four threads: synthesis about 2 minutes, scan
 replacement and floorplan 11 seconds, placement 4.6 minutes, global route
 1.1 minutes, and 8.5 minutes from RTL to global route.
 
+Runtimes of runs 7 to 9 on eight threads: placement 6.6 minutes, scan
+stitching 1 minute, clock tree and repair 2.2 minutes, routing 98 minutes
+with three detailed routes and 12 more for the last legalizing pass, ECO
+with two extractions and a detailed route 20 minutes, and the GDS stream
+13 seconds. After the clock tree, hold is read at the slow and fast corners
+with propagated clocks, and from run 8 on the figures in the table are from
+extracted parasitics where so marked. The cell area of run 8 is taken from
+run 7, and routing added 139 antenna diodes to it.
+
 The lane count was decided by two syntheses before run 6, recorded in
-`Canceller lane count <r00_lane_count.rst>`_. Run 8, the detailed route of
-run 7's clock tree database, was still running when this table was last
-written, and `Routing, trunk rule and fill <r09_route.rst>`_ gives what it
-had decided by then. Its detailed route ended after 16 iterations and 54
-minutes on eight threads with 29 router violations, 2,358,441 um of wire
-(none on TopMetal2) and 337,762 vias, and the first antenna check found 72
-violating nets, which the stage then went on to repair::
-
-   [INFO DRT-0199]   Number of violations = 29.
-   [INFO DRT-0198] Complete detail routing.
-   Total wire length on LAYER TopMetal2 = 0 um.
-   Antenna round 1: 72 violating nets
-
-The run was stopped there, so no routed database was saved.
+`Canceller lane count <r00_lane_count.rst>`_. The first detailed route of
+run 8 ended after 16 rounds and 54 minutes on eight threads with 29 router
+markers, 2,358,441 um of wire (none on TopMetal2) and 337,762 vias. Two
+rounds of antenna repair followed, and the stage then stopped at the
+placement check on one antenna diode beside a padded cell. The steps added
+for that ran on the stage's saved detailed-route database, as the record on
+routing describes.

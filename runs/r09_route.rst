@@ -101,23 +101,24 @@ detailed-route database::
    * - Marker
      - Count
      - Where
-   * - Metal5 spacing to a reserved track
-     - 24
-     - west half, between y of 500 and 860 um
-   * - Metal5 spacing to a strap
-     - 1
-     - west half
-   * - Metal4 short to a supply via stack
+   * - Metal5 spacing to a reserved track or strap
+     - 25
+     - 19 over the LUT column, 6 over the capture SRAMs
+   * - Metal4 short to an SRAM supply pin
      - 12
-     - around (640, 700) to (700, 810)
+     - capture SRAMs, within 17 um of their pin edges
 
-The Metal5 markers sit at vias. TopVia1 has a Metal5 pad of 0.62 um, and
-Via4 pads are wider than the wire, so a pad on a free track one pitch from a
-reserved track lacks spacing. On an earlier pass the Metal5 markers stood at
-TopVia1 pads of nets that cross the LUT and capture SRAMs on TopMetal1, and
-Metal4 shorts at the capture SRAMs' supply pins. Routing signals without
-TopMetal1, with Metal4 closed over the SRAMs, overflowed global route by
-115, so TopMetal1 stays open to signals.
+The Metal5 markers are TopVia1 pads of nets that cross an SRAM on
+TopMetal1, since Metal1 to Metal4 are closed over the SRAMs. A TopVia1 pad is
+0.62 um square. On a free track one pitch from a reserved track its edge is
+0.01 um from the reserved wire, and on the first track above a strap 0.13 um
+from the strap, both under the 0.21 um spacing. Only a pad midway between
+two reserved tracks clears them, which is off the routing grid. The Metal4
+shorts are signal wires in the capture SRAMs' pin band that touch their
+VDD! and VSS! pins, where the abstract leaves Metal4 open between its
+obstructions. Routing signals without TopMetal1, with Metal4 closed over the
+SRAMs, overflowed global route by 115, so TopMetal1 stays open to signals and
+these markers stay open.
 
 .. list-table::
    :header-rows: 1

@@ -9,17 +9,18 @@ estimate of the antenna coupling from the received channel. The predistorter
 applies a three-tap memory polynomial from three lookup tables. One shared
 adaptation engine runs the LMS loops of both.
 
-![Layout after global route](runs/r05_congestion.png)
+![Routed layout](runs/layout.png)
 
-The picture is the congestion map after global route of flow run 6. The block
-is not signed off.
+The picture is the first routed final database (runs record, Final
+database). The block is not signed off.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period, `clk_core` | 7.29 ns | setup WNS +0.002 ns, TNS 0 after the clock tree and repair, slow corner, estimated parasitics | flow run 7 |
-| Hold | 0 ns slack | WNS +0.171 ns at slow, +0.040 ns at fast, after the clock tree | flow run 7 |
+| Clock period, `clk_core` | 7.29 ns | setup WNS +0.045 ns, TNS 0 on the final database with extracted parasitics, slow corner (flow's own timing, one RC set) | runs record, Final database |
+| Hold | 0 ns slack | WNS +0.162 ns at slow, +0.036 ns at fast, final database, extracted | runs record, Final database |
+| Router DRC markers, antennas | 0 | 39 markers at the SRAMs (27 Metal5 spacing at TopVia1 pads, 12 Metal4 shorts to capture SRAM supply pins), 0 antenna violations | runs record, Final database |
 | Setup and hold uncertainty | 0.22 ns, 0.05 ns | in both SDC files | `signoff --early` passes `sdc` |
 | Port budgets (rx 3.3, itp 3.6, dac and obs 2.6, reg 10 ns) | as listed | in both SDC files, from the mean clock arrival | `signoff --early` |
 | Utilization of the L-shaped core | 51% at the start | 50.8% at floorplan, 53.2% after placement | `make check-utilization` |
@@ -38,7 +39,7 @@ is not signed off.
 | Utilization of the first final database | reported | 54.6% of the L-shaped core | `make check-utilization` |
 | Sign-off checks on the clock tree netlist | pass | size, structure, crossings, gate simulation, equivalence and RTL match pass | `signoff --only` on the clock tree database |
 
-Figures come from commit d5b1cea (RTL frozen at a36bf50) and from the runs
+Figures come from commit 5e6597a and the runs records beside it (RTL frozen at a36bf50) and from the runs
 named in [runs/README.rst](runs/README.rst). Those on the clock tree database rest
 on estimated parasitics and are not sign-off figures.
 
@@ -51,8 +52,8 @@ coverage and the mutant bars, the constraints for both modes, and the flow
 from synthesis through scan stitching and the clock tree, with the own scripts
 for scan shift, four-state reset, utilization and clock insertion passing.
 
-Open: a first final database and GDS exist in the build folder, but the
-manufacturability audit fails on it (clock trunks leave Metal4 and Metal5 in
+Open: a first final database and GDS exist in the build folder, with 39
+router markers at the SRAMs, and the manufacturability audit fails on it (clock trunks leave Metal4 and Metal5 in
 detailed routing, and 18 trunk nets that also drive registers lack the
 spacing rule), and the drop analysis and the full sign-off run have not been
 made. The block is not
