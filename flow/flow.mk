@@ -9,17 +9,19 @@ FLOW_ENV := PROJECT_ROOT=$(FLOW_ROOT) BUILD_DIR=$(FLOW_BUILD) FLOW_THREADS=$(FLO
 FLOW_RUN := $(FLOW_ENV) $(FLOW_SCRIPTS)/run_stage.sh
 ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/mljet_dpd/base
 ORFS_REPORTS := $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/mljet_dpd/base
-COMMON_TCL := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/kit_rules.tcl $(FLOW_SCRIPTS)/run_stage.sh
+COMMON_TCL := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/kit_rules.tcl $(FLOW_SCRIPTS)/wire_rc.tcl \
+  $(FLOW_SCRIPTS)/run_stage.sh
 FLOW_SDC := $(FLOW_ROOT)/flow/sdc/func.sdc $(FLOW_ROOT)/flow/sdc/shift.sdc
 
 # Stage inputs by content
-# Each stamp holds a hash of its stage's own inputs and is rewritten only when
-# the hash changes, so a stage reruns on changed content and not on a touched
-# file. A stage also reruns after the stage before it.
+# Each stamp holds a hash of its stage's own inputs and the thread count, and
+# is rewritten only when the hash changes, so a stage reruns on changed content
+# or another thread count, and not on a touched file. A stage also reruns after
+# the stage before it.
 define flow_stamp
 	@mkdir -p $(FLOW_BUILD)
 	@cat $(2) | sha256sum > $(1).new
-	@echo "$(3)" | sha256sum >> $(1).new
+	@echo "$(3) threads $(FLOW_THREADS)" | sha256sum >> $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Inputs changed: $(notdir $(1))"; fi
 endef
 
@@ -48,13 +50,15 @@ $(FLOW_BUILD)/cts.inputs: FORCE
 	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/cts.tcl $(COMMON_TCL) $(FLOW_SDC),cts)
 
 $(FLOW_BUILD)/route.inputs: FORCE
-	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/route.tcl $(COMMON_TCL) $(FLOW_SDC),route)
+	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/trunks.tcl $(FLOW_SCRIPTS)/droute.tcl \
+	  $(COMMON_TCL) $(FLOW_SDC),route)
 
 $(FLOW_BUILD)/eco.inputs: FORCE
 	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/layout_image.tcl $(COMMON_TCL) $(FLOW_SDC),eco)
 
 $(FLOW_BUILD)/gds.inputs: FORCE
-	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/stream_gds.sh $(FLOW_SCRIPTS)/well_bridges.py $(FLOW_ROOT)/flow/config.mk,gds)
+	$(call flow_stamp,$@,$(FLOW_SCRIPTS)/stream_gds.sh $(FLOW_SCRIPTS)/well_bridges.py \
+	  $(FLOW_ROOT)/scripts/views/gds_boundary.py $(FLOW_ROOT)/flow/config.mk,gds)
 
 # Synthesis
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
@@ -92,6 +96,8 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs $(FLOW_BUILD)/stitched.odb
 # Global and detailed route, antennas and fill
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/route.inputs $(FLOW_BUILD)/cts.odb
 	$(FLOW_RUN) route $(FLOW_SCRIPTS)/route.tcl
+	$(FLOW_RUN) trunks $(FLOW_SCRIPTS)/trunks.tcl
+	$(FLOW_RUN) droute $(FLOW_SCRIPTS)/droute.tcl
 
 # Last repairs on extracted parasitics, final database, DEF and netlist
 $(FLOW_BUILD)/final/final.odb: $(FLOW_BUILD)/eco.inputs $(FLOW_BUILD)/routed.odb
@@ -130,7 +136,7 @@ check-floorplan-bad: $(FLOW_BUILD)/placed.odb
 	  cat $(FLOW_BUILD)/damaged.log; echo "check_floorplan passed a damaged floorplan"; exit 1; \
 	fi
 	@grep '^FAIL' $(FLOW_BUILD)/damaged.log
-	@for verdict in sram_channels pins reserved_tracks; do \
+	@for verdict in sram_channels pins pin_clearance reserved_tracks; do \
 	  grep -q "^FAIL $$verdict" $(FLOW_BUILD)/damaged.log || \
 	    { echo "check_floorplan missed the planted fault of $$verdict"; exit 1; }; \
 	done

@@ -285,6 +285,41 @@ foreach bterm [$block getBTerms] {
 verdict pins [expr {[llength $pin_faults] == 0 && $signal_pins == 266}] \
   [expr {[llength $pin_faults] ? "[llength $pin_faults] faults, first [lrange $pin_faults 0 4]" : "$signal_pins signal pins on their edges and layers"}]
 
+# Pins clear of the supply shapes on their layer
+set supply_shapes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      lappend supply_shapes [list [[$wire getTechLayer] getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+    }
+  }
+}
+set pin_clearance [expr {round(0.5 * $dbu)}]
+set close_pins {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      foreach shape $supply_shapes {
+        lassign $shape shape_layer x0 y0 x1 y1
+        if {$shape_layer eq $layer && [$box xMax] + $pin_clearance > $x0 && [$box xMin] - $pin_clearance < $x1
+            && [$box yMax] + $pin_clearance > $y0 && [$box yMin] - $pin_clearance < $y1} {
+          lappend close_pins "[$bterm getName] on $layer"
+          break
+        }
+      }
+    }
+  }
+}
+verdict pin_clearance [expr {[llength $supply_shapes] > 0 && [llength $close_pins] == 0}] \
+  [expr {[llength $close_pins] ? "[llength $close_pins] pins within 0.5 um of a supply shape, first [lrange $close_pins 0 4]" : "every signal pin 0.5 um or more from the supply shapes on its layer"}]
+
 # Scan flops
 set scan_flops 0
 set plain_flops {}

@@ -83,3 +83,9 @@ max = 15
 [[goal]]
 figure = "bench_ec_latency_cycles"
 max = 22
+
+# Outline at the 51% starting utilization, 1950.72 x 1500.66 um bounding box
+# of the L, held from RTL freeze on
+[[goal]]
+figure = "die_area_um2"
+max = 2927400

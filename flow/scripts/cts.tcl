@@ -88,8 +88,14 @@ report_clock_tree_figures cts_built
 # Repair setup, then hold at both corners
 # The SRAM inputs need up to 0.97 ns of hold at the slow corner, so delay
 # cells stand in front of them.
-repair_design -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_design -cap_margin 20 -slew_margin 20
+# The margin covers the placement estimate's optimism at nine in ten of the
+# worst endpoints against the extracted design (0.083 ns).
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+
+# Repair slew, capacitance and fanout again
+# Buffer removal in setup repair left an inverter driving 36 loads.
+repair_design -cap_margin 20 -slew_margin 20
 repair_timing -hold -hold_margin 0.04 -setup_margin 0.0
 apply_padding
 detailed_placement

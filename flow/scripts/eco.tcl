@@ -61,46 +61,6 @@ proc count_violations {} {
   return $count
 }
 
-# Find Metal4 pins beside the Metal4 stripes
-# The stripes run up to the notch, where the observation pins stand on Metal4,
-# and a pin within 0.5 um of a stripe breaks spacing or shorts to it.
-set stripes {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "Metal4"} {
-        lappend stripes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-      }
-    }
-  }
-}
-set pin_clearance [expr {round(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-proc near_stripe {x0 y0 x1 y1} {
-  foreach stripe $::stripes {
-    lassign $stripe sx0 sy0 sx1 sy1
-    if {$x1 + $::pin_clearance > $sx0 && $x0 - $::pin_clearance < $sx1
-        && $y1 + $::pin_clearance > $sy0 && $y0 - $::pin_clearance < $sy1} {
-      return 1
-    }
-  }
-  return 0
-}
-set pin_xs {}
-set crowded_pins {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    set box [lindex [$bpin getBoxes] 0]
-    if {[[$box getTechLayer] getName] ne "Metal4"} {
-      continue
-    }
-    lappend pin_xs [$box xMin]
-    if {[near_stripe [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-      lappend crowded_pins $bterm
-    }
-  }
-}
-puts "Metal4 pins beside a stripe: [llength $crowded_pins]"
-
 # Read the input's parasitics
 read_extracted $eco_input $final_dir/input_$round.spef
 set spef_stem $final_dir/input_$round
@@ -111,7 +71,7 @@ puts "Violations left before ECO round $round: $left"
 # Repair
 # Rerouting the changed nets moves their wires, so the round is extracted
 # again and judged, and the second round takes what the first left.
-if {$left > 0 || [llength $crowded_pins]} {
+if {$left > 0} {
   # Note every placed cell and its master
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -132,15 +92,19 @@ if {$left > 0 || [llength $crowded_pins]} {
   # Repair on the extracted parasitics
   remove_fillers
   global_route -start_incremental
-  repair_design -cap_margin 10
+  repair_design -cap_margin 10 -slew_margin 10
   # Repair estimates the parasitics of the nets it changes, and a round with
   # 0.02 ns of margin left a clock gating check 0.134 ns short once rerouted.
   # The second round sizes and swaps only: rebuffering there stopped on a
   # net rerouted in the first round, whose global route it could not rebuild
   # (RSZ-0074).
   set buffering [expr {$round > 1 ? "-skip_buffering" : ""}]
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100 {*}$buffering
+  # Buffer removal in setup repair took apart a fanout repair and left an
+  # inverter driving 36 loads, so the round keeps every buffer and repairs
+  # slew, capacitance and fanout again after the timing repairs.
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal {*}$buffering
   repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+  repair_design -cap_margin 10 -slew_margin 10
 
   # Buffer each SRAM input that arrives with a slow edge
   # repair_design leaves the nets into the SRAMs alone, and a hold delay cell
@@ -162,10 +126,10 @@ if {$left > 0 || [llength $crowded_pins]} {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set offset [expr {[$sram getOrient] eq "R0" ? -2 * $row_height : 2 * $row_height}]
     set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $buffer_master "sram_input_buffer_$buffered"]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_input_buffer_${round}_$buffered"]
     $buffer setLocation $pin_x [expr {$pin_y + $offset}]
     $buffer setPlacementStatus PLACED
-    set buffered_net [odb::dbNet_create $block "sram_input_$buffered"]
+    set buffered_net [odb::dbNet_create $block "sram_input_${round}_$buffered"]
     $iterm disconnect
     $iterm connect $buffered_net
     [$buffer findITerm A] connect $net
@@ -203,10 +167,10 @@ if {$left > 0 || [llength $crowded_pins]} {
     if {$driver eq ""} {
       continue
     }
-    set buffer [odb::dbInst_create $block $gate_buffer_master "gate_enable_buffer_$gate_buffered"]
+    set buffer [odb::dbInst_create $block $gate_buffer_master "gate_enable_buffer_${round}_$gate_buffered"]
     $buffer setLocation {*}[[$driver getInst] getLocation]
     $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block "gate_enable_$gate_buffered"]
+    set branch [odb::dbNet_create $block "gate_enable_${round}_$gate_buffered"]
     $gate disconnect
     $gate connect $branch
     [$buffer findITerm A] connect $net
@@ -220,36 +184,41 @@ if {$left > 0 || [llength $crowded_pins]} {
     detailed_placement
   }
 
-  # Move each crowded pin to the nearest clear track
-  set pitch [expr {round($track_pitch_x * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set moved_nets {}
-  foreach bterm $crowded_pins {
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    for {set step 1} {$step < 40} {incr step} {
-      set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $pitch}]
-      set x0 [expr {[$box xMin] + $shift}]
-      set x1 [expr {[$box xMax] + $shift}]
-      if {![near_stripe $x0 [$box yMin] $x1 [$box yMax]] && [lsearch -exact $pin_xs $x0] < 0
-          && [lsearch -exact $pin_xs [expr {$x0 - $pitch}]] < 0 && [lsearch -exact $pin_xs [expr {$x0 + $pitch}]] < 0} {
-        break
+  # Log every cell that the round added, resized or moved
+  set changes [open $build_dir/reports/eco_round_$round.txt w]
+  set counts [dict create added 0 resized 0 moved 0]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    if {![dict exists $before $name]} {
+      set change added
+    } else {
+      lassign [dict get $before $name] location old_master
+      if {$old_master ne $master} {
+        set change "resized from $old_master"
+      } elseif {$location ne [list $x $y]} {
+        set change moved
+      } else {
+        continue
       }
     }
-    set center_x [expr {($x0 + $x1) / 2 / double($dbu)}]
-    set center_y [expr {([$box yMin] + [$box yMax]) / 2 / double($dbu)}]
-    set size [list [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]]
-    place_pin -pin_name [$bterm getName] -layer Metal4 -location [list $center_x $center_y] -pin_size $size -placed_status
-    lappend pin_xs $x0
-
-    # Reconnect the port, so the incremental global route takes its net again
-    set net [$bterm getNet]
-    $bterm disconnect
-    $bterm connect $net
-    lappend moved_nets $net
-    puts [format "Moved pin %s off a Metal4 stripe to x = %.2f um" [$bterm getName] $center_x]
+    dict incr counts [lindex $change 0]
+    puts $changes [format "%-60s %-20s (%.2f, %.2f) %s" $name $master [expr {$x / 1000.0}] [expr {$y / 1000.0}] $change]
   }
+  dict set counts removed 0
+  dict for {name item} $before {
+    set old_master [lindex $item 1]
+    if {[$block findInst $name] eq "NULL" && ![string match sg13g2_fill* $old_master]} {
+      dict incr counts removed
+      puts $changes [format "%-60s %-20s removed" $name $old_master]
+    }
+  }
+  close $changes
+  puts "ECO round $round changed cells: [dict get $counts added] added, [dict get $counts resized] resized,\
+    [dict get $counts moved] moved, [dict get $counts removed] removed (reports/eco_round_$round.txt)"
 
-  # Unroute every net on a new, moved or resized cell or pin
+  # Unroute every net on a new, moved or resized cell
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -263,9 +232,6 @@ if {$left > 0 || [llength $crowded_pins]} {
         dict set touched [$net getName] $net
       }
     }
-  }
-  foreach net $moved_nets {
-    dict set touched [$net getName] $net
   }
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -297,7 +263,6 @@ if {$left > 0 || [llength $crowded_pins]} {
   check_placement -verbose
 
   # Judge the round on its own extraction
-  set crowded_pins {}
   write_db $final_dir/eco_$round.odb
   read_extracted $final_dir/eco_$round.odb $final_dir/eco_$round.spef
   set spef_stem $final_dir/eco_$round

@@ -193,6 +193,48 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# Power grid
+# Metal1 rails and Metal5 straps feed the cells and the SRAMs, and the
+# TopMetal1 straps are the block's supply pins. TopMetal2 stays empty.
+# Upright Metal4 stripes join the rails to the straps. A rail stack up to
+# TopMetal1 would put a TopVia1 pad on Metal5 one pitch from a reserved track,
+# 0.01 um from the chip's wire there, so TopVia1 stands only on the straps.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core_grid -layer Metal4 -width 1.0 -pitch 37.8 -offset 13.6
+# Metal5 straps run between two rails, clear of the rails' via stacks
+add_pdn_stripe -grid core_grid -layer Metal5 -width $strap_width -pitch $strap_pitch \
+  -offset $strap_offset \
+  -spacing [expr {$strap_pitch / 2.0 - $strap_width}]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core_grid -layers {Metal1 Metal4}
+add_pdn_connect -grid core_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
+
+# Join the SRAMs' Metal4 supply pins to the Metal5 straps above them
+define_pdn_grid -macro -name sram_grid -cells $sram_name -voltage_domains CORE
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+
+# Keep the straps to the core edges, across every SRAM supply pin
+pdngen -skip_trim
+
+# Reserve Metal5 tracks for the chip
+set reserved [reserve_metal5_tracks]
+add_midway_metal5_tracks $reserved
+block_sram_metal4
+
+# Check the grid reaches every supply pin
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
 # Pins
 # Vertical edges take Metal3 and horizontal edges Metal4. Pins on the notch
 # edges sit just inside the L, against the notch boundary.
@@ -201,9 +243,7 @@ set pin_width 0.24
 proc bus_names {patterns} {
   set names {}
   foreach pattern $patterns {
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-      lappend names [get_name $port]
-    }
+    lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
   }
   return $names
 }
@@ -219,9 +259,66 @@ proc spread {names first last edge} {
   }
 }
 
+# Find the supply shapes on the pin layers
+# The Metal4 stripes run up to the die and notch edges, where pins stand on
+# Metal4 too. A pin within 0.5 um of a stripe left the router spacing markers
+# and sign-off shorts, so each pin moves to the nearest clear track.
+set pin_clearance [to_dbu 0.5]
+set supply_shapes [dict create Metal3 {} Metal4 {}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      if {[dict exists $supply_shapes $layer]} {
+        dict lappend supply_shapes $layer [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+puts "Supply shapes on Metal4: [llength [dict get $supply_shapes Metal4]]"
+set placed_pins [dict create Metal3 {} Metal4 {}]
+
+proc pin_is_clear {layer x0 y0 x1 y1} {
+  set gap $::pin_clearance
+  foreach shape [dict get $::supply_shapes $layer] {
+    lassign $shape sx0 sy0 sx1 sy1
+    if {$x1 + $gap > $sx0 && $x0 - $gap < $sx1 && $y1 + $gap > $sy0 && $y0 - $gap < $sy1} {
+      return 0
+    }
+  }
+  set gap [to_dbu 0.4]
+  foreach shape [dict get $::placed_pins $layer] {
+    lassign $shape sx0 sy0 sx1 sy1
+    if {$x1 + $gap > $sx0 && $x0 - $gap < $sx1 && $y1 + $gap > $sy0 && $y0 - $gap < $sy1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc place_edge_pin {name edge position} {
   global width height notch_x notch_y pin_length pin_width track_pitch_x track_pitch_y
   set half [expr {$pin_length / 2.0}]
+  set step [expr {$edge in {west notch_west} ? $track_pitch_y : $track_pitch_x}]
+  set position [snap $position $step]
+  for {set try 0} {$try < 20} {incr try} {
+    set shift [expr {($try % 2 ? 1 : -1) * (($try + 1) / 2) * $step}]
+    set box [edge_pin_box $edge [expr {$position + $shift}]]
+    if {[pin_is_clear {*}$box]} {
+      break
+    }
+  }
+  if {$try == 20} {
+    utl::error FLW 4 "No clear track for pin $name near $position um"
+  }
+  if {$shift != 0} {
+    puts [format "Pin %s moved %.2f um clear of the supply shapes" $name $shift]
+  }
+  set position [expr {$position + $shift}]
+  dict lappend ::placed_pins [lindex $box 0] [lrange $box 1 end]
   switch $edge {
     west {
       set location [list $half [snap $position $track_pitch_y]]
@@ -250,6 +347,32 @@ proc place_edge_pin {name edge position} {
     }
   }
   place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
+}
+
+proc edge_pin_box {edge position} {
+  global width height notch_x notch_y pin_length pin_width
+  set half_width [expr {$pin_width / 2.0}]
+  switch $edge {
+    west {
+      set box [list Metal3 0 [expr {$position - $half_width}] $pin_length [expr {$position + $half_width}]]
+    }
+    notch_west {
+      set box [list Metal3 [expr {$notch_x - $pin_length}] [expr {$position - $half_width}] \
+        $notch_x [expr {$position + $half_width}]]
+    }
+    north {
+      set box [list Metal4 [expr {$position - $half_width}] [expr {$height - $pin_length}] \
+        [expr {$position + $half_width}] $height]
+    }
+    south {
+      set box [list Metal4 [expr {$position - $half_width}] 0 [expr {$position + $half_width}] $pin_length]
+    }
+    notch_south {
+      set box [list Metal4 [expr {$position - $half_width}] [expr {$notch_y - $pin_length}] \
+        [expr {$position + $half_width}] $notch_y]
+    }
+  }
+  return [list [lindex $box 0] {*}[lmap value [lrange $box 1 end] {to_dbu $value}]]
 }
 
 # Receive bus on the west edge, above the bulk-delay SRAM
@@ -299,48 +422,6 @@ foreach name $register_pins position $register_slots {
 }
 spread [bus_names {scan_mode scan_en scan_in[*] scan_out[*]}] \
   [expr {$core_left + $sram_width + $halo}] [expr {$register_first - 20.0}] south
-
-# Power grid
-# Metal1 rails and Metal5 straps feed the cells and the SRAMs, and the
-# TopMetal1 straps are the block's supply pins. TopMetal2 stays empty.
-# Upright Metal4 stripes join the rails to the straps. A rail stack up to
-# TopMetal1 would put a TopVia1 pad on Metal5 one pitch from a reserved track,
-# 0.01 um from the chip's wire there, so TopVia1 stands only on the straps.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
-add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer Metal4 -width 1.0 -pitch 37.8 -offset 13.6
-# Metal5 straps run between two rails, clear of the rails' via stacks
-add_pdn_stripe -grid core_grid -layer Metal5 -width $strap_width -pitch $strap_pitch \
-  -offset $strap_offset \
-  -spacing [expr {$strap_pitch / 2.0 - $strap_width}]
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_connect -grid core_grid -layers {Metal1 Metal4}
-add_pdn_connect -grid core_grid -layers {Metal4 Metal5}
-add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
-
-# Join the SRAMs' Metal4 supply pins to the Metal5 straps above them
-define_pdn_grid -macro -name sram_grid -cells $sram_name -voltage_domains CORE
-add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
-
-# Keep the straps to the core edges, across every SRAM supply pin
-pdngen -skip_trim
-
-# Reserve Metal5 tracks for the chip
-set reserved [reserve_metal5_tracks]
-add_midway_metal5_tracks $reserved
-block_sram_metal4
-
-# Check the grid reaches every supply pin
-check_power_grid -net VDD -floorplanning
-check_power_grid -net VSS -floorplanning
 
 # Clock routing rule
 create_clock_rule

@@ -60,7 +60,7 @@ puts "SRAM read registers pulled to their pins: $pulled"
 # Repair slew, capacitance and fanout
 # The margin keeps the SRAM outputs under their 64 fF limit once routed.
 estimate_parasitics -placement
-repair_design -cap_margin 20
+repair_design -cap_margin 20 -slew_margin 20
 apply_padding
 detailed_placement
 

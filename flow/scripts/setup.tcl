@@ -33,8 +33,29 @@ proc read_constraints {mode} {
   read_sdc $::project_root/flow/sdc/$mode.sdc
 }
 
+# Kit's wire model as written in its setRC.tcl
+proc kit_wire_model {} {
+  set model [dict create]
+  foreach line [split [exec cat $::platform_dir/setRC.tcl] "\n"] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      dict set model $layer [list $resistance $capacitance]
+    } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+      dict set model $kind [list $resistance $capacitance]
+    }
+  }
+  if {![dict exists $model signal] || ![dict exists $model clock] || ![dict exists $model Metal5]} {
+    utl::error FLW 60 "Could not read the kit's wire model"
+  }
+  return $model
+}
+
+# Placement estimates scale the kit's signal wires to match the extracted design
 proc set_parasitics_model {} {
   source $::platform_dir/setRC.tcl
+  source $::project_root/flow/scripts/wire_rc.tcl
+  lassign [dict get [kit_wire_model] signal] resistance capacitance
+  set_wire_rc -signal -resistance [expr {$resistance * $::wire_signal_scale}] \
+    -capacitance [expr {$capacitance * $::wire_signal_scale}]
 }
 
 proc sram_instances {} {

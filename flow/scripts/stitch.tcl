@@ -290,7 +290,7 @@ close $report
 
 # Repair the long scan nets and the scan enable tree
 estimate_parasitics -placement
-repair_design -cap_margin 20
+repair_design -cap_margin 20 -slew_margin 20
 apply_padding
 detailed_placement
 check_placement -verbose

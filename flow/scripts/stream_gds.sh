@@ -43,4 +43,7 @@ fi
 
 # Bridge the well and implant gaps beside padded cells
 "$PYTHON_EXE" "$PROJECT_ROOT/flow/scripts/well_bridges.py" final.gds 2>&1 | tee -a "$log"
+
+# Draw the block's boundary as the L
+"$PYTHON_EXE" "$PROJECT_ROOT/scripts/views/gds_boundary.py" --def final.def final.gds 2>&1 | tee -a "$log"
 echo "GDS streamed in $(( $(date +%s) - start )) s: $(du -h final.gds | cut -f1)"

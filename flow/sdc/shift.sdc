@@ -25,6 +25,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Transition limits
+# Data nets keep about a tenth of the core period, and clock nets 0.22 ns,
+# which gives the 150 ps clock edges of the typical corner at the slow one.
+set_max_transition 0.75 [current_design]
+set_max_transition -clock_path 0.22 [all_clocks]
+
 # Variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
