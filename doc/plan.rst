@@ -387,45 +387,181 @@ is timed at the slow corner (1.08 V, 125 C), hold at the slow and fast corners.
 Port budgets count from the mean clock arrival at the registers. The
 constraints are ``flow/sdc/func.sdc`` and ``flow/sdc/shift.sdc``.
 
+Transitions are limited in both modes. The kit's Liberty allows 2.5 ns on
+every cell pin, far beyond what a 7.29 ns period can carry, and only the SRAM
+inputs have a limit of their own (0.595 ns at the slow corner). Data nets are
+held to 0.75 ns, about a tenth of the core period, which keeps a slow edge from
+eating the setup time of a register or a clock gate and leaves the SRAM limit
+to bind at its own pins. Clock nets are held to 0.22 ns. Sign-off allows 150
+ps at a clock pin at the typical corner, and a clock edge at the slow corner is
+about 1.5 times its typical value (0.151 ns against 0.102 ns at the worst clock
+pin of flow run 15), so 0.22 ns at the slow corner meets it.
+Placement and clock-tree repair work to these limits with a 20% margin, so
+that the routed wires, which are longer than the estimates, still meet them.
+
 Size
 ----
 
-The first synthesis with one canceller lane gave 40,019 logic cells without
-the buffers that ABC adds (flow run 6 in the runs record). The architecture
-estimated 30,000 for the same function.
+The architecture estimated 30,000 cells with one canceller lane. The same
+synthesis with two lanes gave 57,089 cells against 42,689 for one, both with
+ABC's buffers (runs record, Canceller lane count). One lane is the value
+nearest 30,000, so ``CANCELLER_LANES`` is 1, and the measured size below is
+the planned size from here on.
+
+Synthesis keeps the hierarchy (``SYNTH_HIERARCHICAL=1``), so every standard
+cell of the netlist belongs to exactly one unit instance of ``mljet_dpd``. The
+figures below come from the synthesized netlist of flow run 15 at commit
+6ba69e2. They count standard cells without the eight SRAM macros, and they
+include the inverters and buffers of the mapped netlist. The block holds 42,914
+cells, 1.43 times the planned 30,000. The reset synchronizers and the buffers
+and tie cell of the top module are listed as Top.
+
+You can repeat the count with ``make unit-size``, which runs
+``python3 scripts/unit_size.py build/flow/synth.v --rst build/unit_size.rst``.
+The script reads the cell counts from the netlist and runs Yosys on the RTL
+(``proc``, ``opt``, ``wreduce`` and ``alumacc``) for the word-level operators.
+It stops with a FAIL line when the netlist or a unit is missing, or when a cell
+falls in no class.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Estimate
-     - Synthesized, one lane
-   * - Predistorter
+     - Cells
+     - Ratio
+     - Flip-flops
+     - Multipliers (RTL)
+     - Adders (RTL)
+     - Mux cells
+     - Other cells
+   * - Predistorter (``u_predistorter``)
      - 8,000
-     - 10,455
-   * - Canceller with tap and reference storage
+     - 11,024
+     - 1.38
+     - 828
+     - 4 of 16 x 8, 4 of 16 x 9
+     - 13
+     - 106
+     - 10,090
+   * - Canceller (``u_canceller``)
      - 11,000
-     - 15,389
-   * - Adaptation engine
+     - 16,614
+     - 1.51
+     - 2,165
+     - 1 complex 16 x 16 Booth
+     - 19
+     - 200
+     - 14,249
+   * - Adaptation engine (``u_engine``)
      - 7,500
-     - 11,720
-   * - Capture and alignment
+     - 12,545
+     - 1.67
+     - 1,561
+     - 1 complex 16 x 16 Booth
+     - 13
+     - 112
+     - 10,872
+   * - Capture and alignment (``u_capture``)
      - 1,500
-     - 1,341
-   * - Register port
+     - 1,549
+     - 1.03
+     - 420
+     - none
+     - 5
+     - 32
+     - 1,097
+   * - Register port (``u_regport``)
      - 2,000
-     - 1,099
-   * - Top
+     - 1,159
+     - 0.58
+     - 240
+     - none
+     - 1
+     - 10
+     - 909
+   * - Top (glue, reset synchronizers)
      -
-     - 15
+     - 23
+     -
+     - 4
+     - none
+     - 0
+     - 0
+     - 19
    * - Total
      - 30,000
-     - 40,019
+     - 42,914
+     - 1.43
+     - 5,218
+     -
+     -
+     - 460
+     - 37,236
 
-The three complex multipliers (predistorter, lane and engine) hold about
-half of the cells. The same synthesis with two lanes gave 57,089 cells against
-42,689 for one, both with ABC's buffers (runs record, Canceller lane count).
-One lane is the value nearest 30,000, so ``CANCELLER_LANES`` is 1.
+Flip-flops, mux cells and other cells are counted in the netlist. Other cells
+are all cells that are neither flip-flops nor multiplexers. Multipliers and
+adders are the word-level operators of the RTL after width reduction, where
+adders count additions, subtractions and negations. The complex multipliers of
+the canceller lane and the engine are written as radix-4 Booth arrays in
+gates, so they are listed by instance.
+
+Two things apply to every unit. The SG13G2 flip-flops have no enable pin, so
+each register bit with a load enable gets a hold multiplexer in logic. Synthesis
+builds these mostly from AND-OR and NAND gates rather than mux cells, which is why the
+mux cell count stays low. 3,544 of the 5,218 flip-flops are of this kind. The
+three complex multipliers hold 19,028 cells, 44% of the block.
+
+The canceller, the engine and the predistorter are more than 25% over their
+estimates. The capture (1.03) and the register port (0.58) are within them.
+
+The canceller has 16,614 cells against 11,000. Its 2,165 flip-flops hold the
+15 taps of the lane (720 bits, I and Q at 24 bits each), the reference line
+(16 words, 512 bits), the two 36-bit lane accumulators, the 64 operand bits of
+the lane, the two-entry estimate queue (96 bits), and the update operands,
+write-backs, samples, register accesses and bulk-delay port of the canceller
+(about 500 bits).
+1,851 of them load through a hold multiplexer. The complex multiplier of the
+lane takes 5,538 cells, 194 of them flip-flops. It forms four 16 x 16 products
+as Booth rows, reduces each part from 18 rows of 33 bits to two in a carry-save
+tree, and adds the two rows of each part with a 33-bit adder. Most of the remaining logic is
+read selection. For each product the lane selects a tap and a line word out of
+15 (64 bits), and the canceller selects the update operands or a register read
+out of 15 taps (80 bits). Both selects are written as AND-OR terms and map to
+AND-OR and NAND gates, of which the unit has 3,915 and 6,276. The canceller
+also compares the tap of each product with the eight write-backs in flight (120
+five-bit compares), and it holds the two 36-bit accumulators and the 25-bit
+corrections with their saturation.
+
+The adaptation engine has 12,545 cells against 7,500. Its complex multiplier
+is the same Booth array as in the lane, with 5,538 cells. The arithmetic stage
+around it (1,879 cells, 276 flip-flops) scales the product with two 34-bit
+arithmetic shifts by 0 to 31, adds it to the base with two 35-bit adders and
+saturates to 24 or 16 bits. The base travels three stages alongside the
+multiplier (144 flip-flops). The magnitude index takes 405 cells.
+The sequencer and the ports take 4,722 cells, of which 1,053 are flip-flops.
+Most of these flip-flops hold 32-bit words. There are eight port data registers
+(256 bits), the three gains and three table results of a pass (192 bits), the
+three input samples, the observation and the step error (160 bits), and the
+operands of the next pass operation and of a canceller update (236 bits). 979
+flip-flops of the engine load through a hold multiplexer. The word-level
+selects of the unit come to 1,686 multiplexer bits in the RTL. They choose the multiplier
+operands from a canceller update or a pass operation, the gain and sample of
+the current table (3 to 1), and the address and data of the table port.
+
+The predistorter has 11,024 cells against 8,000. Its multiplier takes 7,952
+cells, 258 of them flip-flops. Each 16-bit gain is split into a signed high
+byte and an unsigned low byte, because a full 16 x 16 product does not fit one
+stage of 7.29 ns at the slow corner. Stage 1 therefore holds eight products of
+16 x 8 and 16 x 9 bits, each resolved to a 24-bit result in its own register
+(192 flip-flops). Stage 2 adds them in two four-operand 33-bit sums. The Booth
+array of the lane and the engine forms a complex product of the same widths
+with 5,538 cells, 2,414 fewer. The rest of the predistorter (2,693 cells, 540
+flip-flops) holds the sample history and the multiplier operand (128 bits), the
+registered table outputs and table port data (160 bits), and the two 35-bit tap
+sums with their adders. It also rounds and saturates the output to 16 bits and
+selects the gain, the sample and the read data 3 to 1. The magnitude index
+takes 370 cells.
 
 Floorplan
 ---------
@@ -476,8 +612,11 @@ The regions follow the data flow, with the inner corner of the L as the hub.
   x = 500 and 750 µm.
 
 Macros stand on the Metal5 strap pitch and keep a 20 µm halo on their other
-edges. Pins are placed by name, on Metal3 on vertical edges and Metal4 on
-horizontal edges.
+edges. Pins are placed by name, in bit order, on Metal3 on vertical edges and
+Metal4 on horizontal edges. The power grid is built before the pins, and a pin
+that would stand within 0.5 µm of a supply shape on its layer moves to the
+nearest clear track. The Metal4 stripes reach the die and notch edges, and the
+floorplan check fails on any pin closer than that.
 
 .. list-table::
    :header-rows: 1
@@ -548,6 +687,12 @@ The rules are applied by script to the installed kit at build time.
 * The SRAMs' footprints are closed on Metal4 for signals. Their abstract leaves
   Metal4 open between its obstructions beside the supply pins.
 
+The detailed router routes the trunk nets in a pass of their own before any
+other net. In that pass every other net is held, and Metal2 and Metal3 are
+closed outside windows of 1.5 µm around the trunk pins, so each trunk climbs
+to Metal4 beside its pins. The other nets are then routed around the trunks,
+and the router may still move a trunk where they crowd it.
+
 An audit of the routed database counts clock trunk segments off Metal4 and
 Metal5 or below double spacing, padded cells with an occupied neighbour site,
 any shape on a reserved track or on TopMetal2, and any shape within the
@@ -565,6 +710,24 @@ sinks of the same tree. The targets are an insertion delay of at most 2.7 ns
 and a skew of at most 0.6 ns over all register and SRAM clock pins at every
 corner, because the converter interface samples the DAC bus on this clock.
 ``clk_reg`` enters next to the register port and stays local.
+
+Placement and routing
+---------------------
+
+Placement estimates use the kit's wire model with the signal wires scaled by
+a factor that ``scripts/calibrate_rc.py`` derives from an extracted routed
+database. The factor is the smallest at which the estimate is at most 0.1 ns
+more optimistic than the extracted slack at nine in ten of the 300 worst
+endpoints (``flow/scripts/wire_rc.tcl`` gives the factor and its source). The
+clock tree stage repairs setup with a margin of the same size. The global
+router's layer values stay the kit's, since they already meet that bound.
+Global routing weighs the resistance of long nets in its layer assignment.
+
+The ECO stage works on the routed database with extracted parasitics. It
+repairs what is left of setup, hold, slew and capacitance in at most two
+rounds, logs every cell that it adds, resizes, moves or removes, and routes
+the changed nets again. An SRAM input or a clock gate enable that still
+arrives with a slow edge gets a buffer, and the log gives its edge.
 
 Scan
 ----

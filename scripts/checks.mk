@@ -98,3 +98,56 @@ check-utilization:
 check-clocks:
 	$(CHECKS_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) openroad -no_init -no_splash -exit -threads 1 \
 	  $(CHECKS_SCRIPTS)/clock_report.tcl
+
+# Cell count by unit against the planned estimates
+UNIT_SIZE_NETLIST ?= $(FLOW_BUILD)/synth.v
+UNIT_SIZE_REPORT ?= $(CHECKS_ROOT)/build/unit_size.rst
+
+.PHONY: unit-size unit-size-bad
+unit-size:
+	python3 $(CHECKS_SCRIPTS)/unit_size.py $(UNIT_SIZE_NETLIST) --rst $(UNIT_SIZE_REPORT) \
+	  --work $(CHECKS_BUILD)/unit_size
+
+# Drop a unit, rename a cell, add a stray line, hide yosys
+unit-size-bad:
+	bash $(CHECKS_CASES)/unit_size_bad.sh $(UNIT_SIZE_NETLIST) $(CHECKS_BUILD)/unit_size_bad
+
+# Recovery and removal of each reset tree at slow and fast
+RESET_DB ?= $(FLOW_BUILD)/final/final.odb
+RESET_SPEF_STEM ?= $(FLOW_BUILD)/final/final
+RESET_REPORT := $(CHECKS_ENV) FLOW_THREADS=$(CHECKS_THREADS) RESET_DB=$(RESET_DB) $(CHECKS_OPENROAD) \
+  $(CHECKS_SCRIPTS)/reset_report.tcl
+
+.PHONY: check-resets check-resets-bad
+check-resets:
+	RESET_CORNER=slow RESET_SPEF=$(RESET_SPEF_STEM)_slow.spef $(RESET_REPORT)
+	RESET_CORNER=fast RESET_SPEF=$(RESET_SPEF_STEM)_fast.spef $(RESET_REPORT)
+
+# Turn the recovery and removal checks off and expect a failure
+check-resets-bad:
+	mkdir -p $(CHECKS_BUILD)/resets_bad
+	$(call expect_failure,RESET_CORNER=slow RESET_SPEF=$(RESET_SPEF_STEM)_slow.spef RESET_EXTRA=$(CHECKS_CASES)/reset_untimed.tcl $(RESET_REPORT),FAIL: reset trees: rst_core_n has no timed recovery check,$(CHECKS_BUILD)/resets_bad/untimed.log)
+
+# Placement picture by unit
+UNIT_IMAGE_DB ?= $(FLOW_BUILD)/placed.odb
+UNIT_IMAGE ?= $(CHECKS_BUILD)/units_placed.png
+
+.PHONY: unit-image path-classes path-classes-bad
+unit-image:
+	mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_ENV) PYTHON_EXE=$(PYTHON_EXE) UNIT_DB=$(UNIT_IMAGE_DB) UNIT_IMAGE=$(UNIT_IMAGE) \
+	  openroad -no_init -no_splash -exit -threads 1 $(CHECKS_SCRIPTS)/../flow/scripts/unit_image.tcl
+
+# Classes of the 20 worst setup paths at global route, after routing and at the end
+PATH_CLASSES := $(CHECKS_ENV) openroad -no_init -no_splash -exit -threads 2 $(CHECKS_SCRIPTS)/path_classes.tcl
+path-classes:
+	mkdir -p $(CHECKS_BUILD)/path_classes
+	CLASS_DB=$(FLOW_BUILD)/groute.odb $(PATH_CLASSES) > $(CHECKS_BUILD)/path_classes/groute.log
+	CLASS_DB=$(FLOW_BUILD)/routed.odb CLASS_SPEF=$(FLOW_BUILD)/final/input_1_slow.spef $(PATH_CLASSES) \
+	  > $(CHECKS_BUILD)/path_classes/routed.log
+	CLASS_DB=$(FLOW_BUILD)/final/final.odb CLASS_SPEF=$(FLOW_BUILD)/final/final_slow.spef $(PATH_CLASSES) \
+	  > $(CHECKS_BUILD)/path_classes/final.log
+	@grep -h -A12 "^Setup at slow" $(CHECKS_BUILD)/path_classes/*.log
+
+path-classes-bad:
+	bash $(CHECKS_CASES)/path_classes_bad.sh $(FLOW_BUILD) $(CHECKS_BUILD)/path_classes_bad

@@ -1,0 +1,392 @@
+Mljet-DPD integration
+=====================
+
+Mljet-DPD (``mljet_dpd``) is placed on the chip as one hard block with an
+L-shaped outline. Its data-converter interface faces the notch, the cut-away
+north-east quarter of the L, so your converter logic can stand in the notch
+next to it. The block runs from ``clk_core`` (7.29 ns) and, for its register
+port, from ``clk_reg`` (20 ns). It takes VDD and VSS at 1.2 V on TopMetal1
+straps, and you can route over it on TopMetal2 and on reserved Metal5 tracks.
+
+The figures in this guide come from the final database of flow run 15 at
+commit 6ba69e2. Some are from the flow and the project's own checks on that
+database, and the rest from the fourth full sign-off run on it, made at commit
+bac45be (runs record, Sign-off runs). The block is not yet released, because
+the project's manufacturability audit still counts 30 clock trunk segments on
+Metal2 and Metal3. The figures will be replaced by those of the build that is
+handed off.
+
+Outline
+-------
+
+The die is the bounding box of the L, 1950.72 x 1500.66 µm, with its origin at
+the lower-left corner. The notch is 975.36 x 748.44 µm and reaches from
+(975.36, 752.22) to the upper-right corner of the die. The abstract has no
+shape in the notch, so you may place and route there freely.
+
+==========  ===============  ================
+Corner      x (µm)           y (µm)
+==========  ===============  ================
+1           0                0
+2           1950.72          0
+3           1950.72          752.22
+4           975.36           752.22
+5           975.36           1500.66
+6           0                1500.66
+==========  ===============  ================
+
+The abstract is a ``CLASS BLOCK`` macro of ``SIZE 1950.72 BY 1500.66``. It
+gives the L itself as a polygon on ``LAYER OVERLAP`` with the six corners
+above, so a placer that reads overlap shapes lets other blocks into the notch.
+The GDS carries the same polygon on the kit's boundary layer 189/4, and
+nothing else on that layer. The core is the L inset by 10.08 µm in x and
+11.34 µm in y.
+
+Pins
+----
+
+Every signal pin is 0.24 µm wide and reaches 1 µm into the block from its
+edge. Pins on vertical edges are on Metal3 and pins on horizontal edges on
+Metal4, on the notch edges as well. The abstract leaves a gap of the layer's
+minimum spacing around each pin, so a minimum-width wire can reach it.
+
+==============================  ============  =======  ======================
+Ports                           Edge          Layer    Position (µm)
+==============================  ============  =======  ======================
+``rx_*``                        west          Metal3   y = 190.26 to 712.32
+``itp_out_*``                   north         Metal4   x = 466.56 to 691.20
+``itp_in_*``                    north         Metal4   x = 710.88 to 935.52
+``dac_*``                       notch west    Metal3   y = 772.38 to 972.30
+``obs_*``                       notch south   Metal4   x = 995.52 to 1194.24
+``scan_*``                      south         Metal4   x = 446.88 to 480.00
+``clk_reg``, ``rst_reg_n``      south         Metal4   x = 490.56 and 495.36
+``reg_*``                       south         Metal4   x = 500.16 to 749.76
+``clk_core``, ``rst_core_n``    south         Metal4   x = 819.36 and 824.16
+==============================  ============  =======  ======================
+
+In flow run 15 the bits of the data and register buses do not follow their
+index along the edge, so take every pin position from the abstract. The document Converter pin order
+lists the 66 pins of the notch in order from its inner corner, with their
+coordinates.
+
+Interface timing
+----------------
+
+The port budgets in ``flow/sdc/func.sdc`` count from the clock edge as it
+arrives at the block's registers, not from the clock pin. The constraints use
+the sign-off command's port budget procedure (``at_mean_arrival``), which
+takes as reference the flop whose clock arrival lies nearest the mean over
+all flops of that clock. In the sign-off run on flow run 15 the mean arrival
+behind each clock pin was:
+
+=========  ==========  =========  ==========
+Clock      slow (ns)   typ (ns)   fast (ns)
+=========  ==========  =========  ==========
+clk_core   2.146       1.349      0.908
+clk_reg    0.540       0.346      0.231
+=========  ==========  =========  ==========
+
+If your clock tree treats ``clk_core`` as a sink with this mean arrival as its
+insertion delay, the edge reaches the block's registers together with your
+own flops, and every budget becomes a plain path delay on your side. An input
+budget of 3.3 ns then means that your flop's clock-to-output and the wire and
+logic up to the pin may take up to 3.3 ns after the edge. The block keeps the
+rest of the period less the setup uncertainty of 0.22 ns, which is 3.77 ns for
+``rx``. An output budget of 3.6 ns means that you may spend 3.6 ns from the pin
+to your capturing flop, its setup time included, so the block drives the pin
+within 3.47 ns of the edge. Every minimum budget is 0 ns. Your data at an
+input must not change before the edge, and an output of the block does not
+change before it.
+
+The budgets assume a sg13g2_buf_4 driving every input and 10 fF on every
+output. A weaker driver or a larger load comes out of your share. The timing
+models among the hand-off views carry the same timing as arcs from the clock
+pins, so you need no offset when you time with them.
+
+The slack columns give the margin at the pins in the sign-off run on flow
+run 15, setup at the slow corner and hold at the fast corner. Setup slack is
+time that you may add to the budget. Hold slack is how much earlier an input
+may change, or how much hold your capturing flop may need beyond its own path.
+
+=======================================  ========  =========  ======  =======  ===========  ==========
+Ports                                    Clock     Direction  Budget  Block's  Setup slack  Hold slack
+                                                              (ns)    share    slow (ns)    fast (ns)
+                                                                      (ns)
+=======================================  ========  =========  ======  =======  ===========  ==========
+``rx_*``                                 clk_core  in         3.3     3.77     2.133        0.025
+``itp_in_*``                             clk_core  in         3.6     3.47     1.662        0.050
+``itp_out_*``                            clk_core  out        3.6     3.47     2.003        0.253
+``dac_*``                                clk_core  out        2.6     4.47     3.842        0.079
+``obs_*``                                clk_core  in         2.6     4.47     1.889        0.126
+``reg_we``, ``reg_addr``, ``reg_wdata``  clk_reg   in         10.0    9.78     8.314        0.129
+``reg_ack``, ``reg_rdata``               clk_reg   out        10.0    9.78     9.103        0.144
+``scan_in[6:0]``                         clk_core  in         2.0     5.07     3.615        0.031
+``scan_out[6:0]``                        clk_core  out        2.0     5.07     3.482        0.259
+``scan_in[7]``                           clk_reg   in         2.0     17.78    17.264       0.065
+``scan_out[7]``                          clk_reg   out        2.0     17.78    16.905       0.229
+=======================================  ========  =========  ======  =======  ===========  ==========
+
+``reg_req``, ``rst_core_n`` and ``rst_reg_n`` are asynchronous and need no
+timing relation to either clock. Each passes a two-flop synchronizer, and the
+constraints only bound the delay from the pin to the first flop to one core
+period (7.29 ns), with no hold check. The worst slack on that bound was
+6.262 ns for ``reg_req`` and 4.562 ns for the resets, both at the slow corner.
+The register handshake itself is given in the Mljet-DPD interface (Register
+handshake). It needs ``clk_core`` to run at least as fast as ``clk_reg``.
+
+Converter interface
+~~~~~~~~~~~~~~~~~~~
+
+The DAC bus leaves 33 flops (sg13g2_sdfrbpq_1) through one sg13g2_buf_4 each,
+and the observation bus enters the block on the notch's south edge. Converter
+pin order gives the timing of the DAC bus of flow run 15 from the ``clk_core``
+pin, with the
+0.95 and 1.05 derates of the constraints and the driving cell on the clock
+input:
+
+=======  ==========================  ============================
+Corner   Insertion delay to the DAC  Clock to output at ``dac``
+         flops, min to max (ns)      pins, min to max (ns)
+=======  ==========================  ============================
+slow     1.856 to 2.264              2.349 to 2.881
+typ      1.165 to 1.422              1.472 to 1.804
+fast     0.791 to 0.963              0.992 to 1.212
+=======  ==========================  ============================
+
+At the slow corner the DAC bus has settled 2.881 ns after a rising edge at the
+``clk_core`` pin, and at the fast corner it holds its old value for at least
+0.992 ns after the edge.
+
+Clocks
+------
+
+``clk_core`` drives 5,141 clock pins, the 5,133 core flops and the eight SRAMs.
+Its targets are an insertion delay of at most 2.7 ns and a skew of at most
+0.6 ns at every corner, because the converter interface samples the DAC bus on
+this clock. ``clk_reg`` drives the 85 flops of the register port's own side
+and stays local to the south edge. Clock nets are held to transitions of
+0.22 ns, and the worst clock pin saw 46.5 ps at the typical corner in sign-off.
+
+The project's own clock check (``make check-clocks`` on the final database of
+flow run 15) measures the latest arrival of each clock at its register and
+SRAM clock pins, and the skew as the spread of those late arrivals:
+
+=======  ====================  ===============  ====================  ===============
+Corner   clk_core insertion    clk_core skew    clk_reg insertion     clk_reg skew
+         (ns)                  (ns)             (ns)                  (ns)
+=======  ====================  ===============  ====================  ===============
+slow     2.383                 0.360            0.571                 0.010
+typ      1.516                 0.232            0.367                 0.010
+fast     1.043                 0.188            0.249                 0.012
+=======  ====================  ===============  ====================  ===============
+
+The sign-off run on the same database reports a ``clk_core`` latency of
+2.146 ns (the mean arrival at the slow corner) and a skew of 0.327 ns by its
+own measure. At each of the 177 registers at the ports of ``clk_core`` the
+clock arrives within 0.192 ns of the mean at the slow corner, 0.122 ns at
+typical and 0.075 ns at fast.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, which run from south to
+north. VDD and VSS straps alternate 37.8 µm apart.
+
+=====  ======  =========================  ==========  ==========
+Net    Straps  Centre of the first strap  Pitch (µm)  Width (µm)
+               (x, µm)
+=====  ======  =========================  ==========  ==========
+VSS    26      23.68                      75.6        2.2
+VDD    25      61.48                      75.6        2.2
+=====  ======  =========================  ==========  ==========
+
+The 13 straps of each net west of the notch run from y = 11.12 to 1489.54 µm.
+Those east of it (13 of VSS, 12 of VDD) run from y = 11.12 to 750.58 µm and
+stop 1.64 µm below the notch. Inside the block, upright Metal4 stripes join the
+Metal1 rails to horizontal Metal5 straps. The Metal5 straps are 0.64 µm wide
+at a pitch of 68.04 µm for each net, with VSS centred at y = 28.14 µm and VDD
+at 62.16 µm plus multiples of the pitch. Three shorter Metal5 straps lie over
+the LUT column at the west edge (centres at y = 1090.74, 1092.00 and
+1439.76 µm). TopVia1 stands only on the Metal5 straps.
+
+The drop analysis held the supply ideal at the south end of every strap
+(y = 12.12 µm) and at the north end of every strap west of the notch
+(y = 1488.54 µm), which makes 38 points on VDD and 39 on VSS. Your grid must
+feed the straps at least at those points. Feeding through TopVia2 elsewhere
+along a strap is possible, because each strap is a pin over its full length,
+but it was not analysed.
+
+The sign-off run on flow run 15 measured the static drop with ideal supplies
+at those points and the activity of the bench workload at the typical corner:
+
+=====  ====================  ============  ========================
+Net    Drop                  Limit         Worst point (x, y in µm)
+=====  ====================  ============  ========================
+VDD    0.56% (6.77 mV)       2% (24 mV)    (296.1, 778.2)
+VSS    0.54% (6.46 mV)       2% (24 mV)    (617.2, 721.7)
+=====  ====================  ============  ========================
+
+The workload draws 49.5 mW (about 41 mA on each rail). Its activity comes from
+a simulation without cell delays, so glitch power is left out. Dynamic drop
+was not analysed.
+
+Routing over the block
+----------------------
+
+Metal5 tracks lie at a pitch of 0.42 µm from the die's lower edge. Above each
+Metal5 strap, count the tracks from the first one whose wire clears the strap
+by the wide spacing of 0.24 µm. Tracks 3, 6, 9 and so on, up to the next
+strap, are reserved for you across the whole width of the die. Below the
+lowest strap the count starts at the track on the die's edge. Flow run 15 has
+1,143 reserved tracks from y = 0.84 to 1500.24 µm, 1.26 µm apart within each
+run between two straps. Above the VSS strap from y = 27.82 to 28.46 µm, for
+example, the first counted track is at 28.98 µm and the reserved tracks are at
+29.82, 31.08, 32.34 µm and onward, and the last reserved track below that strap
+is at 27.30 µm.
+
+The abstract leaves each reserved track open for a wire of the minimum width
+(0.20 µm) with the minimum spacing (0.21 µm) on each side, and obstructs the
+rest of Metal5 over the L. The block's own wires on the tracks beside a
+reserved track are 0.22 µm from your wire there. That meets the minimum
+spacing but not double spacing, so only minimum-width wires fit. Coupling
+between your wires and the block's was not analysed.
+
+Over the L you may route as follows:
+
+* TopMetal2 anywhere, because the block has no shape on it.
+* Metal5 along the reserved tracks only, at minimum width.
+* TopMetal1 only onto the supply straps. The rest of the layer is obstructed.
+* Metal1 to Metal4 only up to the pins on the edges.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are active low and asynchronous to the clocks.
+Each is sampled by a two-flop synchronizer on its own clock, so the internal
+reset asserts and releases on that clock's edges. Keep the clock running while
+a reset pin is low, and hold the pin low over at least two rising edges of
+its clock, or the pulse may be missed. Either reset may be asserted alone at
+any time, also in the middle of traffic. SRAM contents survive both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Internal reset
+     - Cleared
+     - Ready after release
+   * - ``rst_core_n``
+     - Two to three ``clk_core`` edges after the pin falls or rises (at most
+       21.9 ns)
+     - Control registers to their reset values, taps, reference line,
+       predistorter history and sample count to zero, capture abandoned.
+       Samples in flight are lost and both output strobes stay low
+     - Inputs are accepted from the first cycle after the internal release.
+       The core starts no register access for 15 cycles (109 ns), and a
+       request that it had not finished is then performed
+   * - ``rst_reg_n``
+     - Two to three ``clk_reg`` edges after the pin falls or rises (at most
+       60 ns)
+     - The ``clk_reg`` side of the register port. ``reg_ack`` is low in reset,
+       and an access in flight is performed exactly or not at all
+     - A new request is accepted once the core has finished any access that it
+       had started. The core's data paths and registers are not affected
+
+At power-up the SRAM contents are undefined and no reset changes them. Reset
+sets ``CONTROL.pd_bypass``, so the DAC bus carries the interpolated signal
+unchanged until you clear it. Write the 768 table words (``0x400`` to
+``0x6FF``) before you clear ``pd_bypass``. The other fields and the full
+outcome of each reset are given in the Mljet-DPD interface (Register map,
+Resets).
+
+Scan
+----
+
+Every flop is a scan flop, stitched into eight chains by placement. No chain
+changes clock. The clock gates take ``scan_en`` as their test enable, and with
+``scan_mode`` high the reset pins drive the internal resets directly. The
+chain lengths are those of the chain report of flow run 15, which
+``make check-scan`` found to match the final netlist. The same check shifted
+patterns through every chain of that netlist in simulation.
+
+=======  ========  =====  ===============  ================
+Chain    Clock     Flops  Input            Output
+=======  ========  =====  ===============  ================
+0, 1     clk_core  734    ``scan_in[0]``,  ``scan_out[0]``,
+                          ``scan_in[1]``   ``scan_out[1]``
+2 to 6   clk_core  733    ``scan_in[2]``   ``scan_out[2]``
+                          to               to
+                          ``scan_in[6]``   ``scan_out[6]``
+7        clk_reg   85     ``scan_in[7]``   ``scan_out[7]``
+=======  ========  =====  ===============  ================
+
+The 5,218 flops take 734 shift cycles to load. In functional operation hold
+``scan_mode`` and ``scan_en`` at 0. Each ``scan_out`` then follows the last
+flop of its chain, which is a functional flop, and ``scan_in`` is ignored.
+
+For shift, drive ``scan_mode`` and ``scan_en`` high and both clocks at 40 ns
+(25 MHz) from the tester, and hold both reset pins inactive. In
+``flow/sdc/shift.sdc`` every data and scan port has a budget of 10 ns (minimum
+0 ns) against the mean arrival of its clock, which leaves the block 29.78 ns.
+The sign-off run had at least 27.199 ns of setup slack at any port in shift at
+the slow corner, and 0.031 ns of hold slack on the scan inputs at the fast
+corner. Neither mode times the capture cycle (``scan_mode`` high and
+``scan_en`` low) on its own. Its data paths are those of the functional mode,
+timed at 7.29 ns.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database into
+``build/views``. It reads ``$(FLOW_BUILD)/final/final.odb`` and the extracted
+parasitics next to it, with ``FLOW_BUILD`` at ``build/flow`` unless you set
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``mljet_dpd.lef``
+     - Abstract with the pins, the TopMetal1 straps as VDD and VSS pins, the L
+       on ``OVERLAP``, and obstructions on Metal1 to TopMetal1 with the pins
+       and reserved Metal5 tracks left open
+   * - ``mljet_dpd.gds``
+     - Layout with the L on 189/4
+   * - ``mljet_dpd_slow.lib``, ``mljet_dpd_typ.lib``, ``mljet_dpd_fast.lib``
+     - Timing models of the functional mode, one for each corner
+   * - ``mljet_dpd.v``
+     - Netlist without fill cells, for simulation and timing
+   * - ``mljet_dpd_pwr.v``
+     - Netlist with supply pins and fill cells, for LVS
+   * - ``mljet_dpd_slow.spef``, ``mljet_dpd_typ.spef``,
+       ``mljet_dpd_fast.spef``
+     - Parasitics of each corner as extracted. The slow and fast views are the
+       nominal extraction with its capacitance times 1.12 and 0.88
+   * - ``mljet_dpd_func.sdc``, ``mljet_dpd_shift.sdc``
+     - Boundary constraints of each mode, self-contained, with the mean clock
+       arrivals and the reference register noted at the top
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C of the
+standard cells. The SRAM's fast view is characterized at fast_1p32V_m55C and is
+read with the fast corner.
+
+``make check-views`` reads the views back and fails on any difference:
+
+* The abstract parses, is a ``CLASS BLOCK`` macro of the die's size, and its
+  ``OVERLAP`` polygon is the L.
+* It has no shape in the notch or on TopMetal2, and it leaves all 1,143
+  reserved Metal5 tracks free with 0.21 µm on each side.
+* Its pins match the database in layer, rectangles, direction and use, VDD on
+  25 straps and VSS on 26.
+* It obstructs every routing layer but TopMetal2 over the L, apart from pins
+  and reserved tracks, and OpenROAD reads it with the kit's technology LEF
+  without a warning.
+* Layer 189/4 of the GDS holds exactly the L polygon.
+* The setup, hold and clock-to-output figures of each timing model agree with
+  the block's own timing within 30 ps at sampled ports of every interface.
+* Each constraint file stands alone, reads on the netlist view without a
+  warning, propagates both clocks and budgets every data port.
+
+The sign-off run treated the SRAMs as the kit's black boxes in DRC and LVS, and
+it did not check density.

@@ -1,0 +1,87 @@
+# Mljet-DPD timing views
+
+VIEWS_TIMING_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(VIEWS_TIMING_ROOT)/build/flow
+VIEWS_DIR ?= $(VIEWS_TIMING_ROOT)/build/views
+
+# Inputs
+VIEWS_TIMING_DB := $(FLOW_BUILD)/final/final.odb
+VIEWS_TIMING_SOURCE_SPEF_slow := $(FLOW_BUILD)/final/final_slow.spef
+VIEWS_TIMING_SOURCE_SPEF_typ := $(FLOW_BUILD)/final/final.spef
+VIEWS_TIMING_SOURCE_SPEF_fast := $(FLOW_BUILD)/final/final_fast.spef
+
+# Outputs and work folders
+VIEWS_CORNERS := slow typ fast
+VIEWS_MODES := func shift
+VIEWS_TIMING_WORK := $(VIEWS_DIR)/timing_check
+VIEWS_TIMING_BAD := $(VIEWS_TIMING_WORK)/bad
+
+# Commands
+# Every session runs on one thread, so make -j3 keeps the views to three.
+# The model check runs up to VIEWS_TIMING_JOBS sessions side by side.
+VIEWS_TIMING_JOBS ?= 3
+VIEWS_TIMING_SCRIPTS := $(VIEWS_TIMING_ROOT)/scripts/views
+VIEWS_TIMING_ENV := PROJECT_ROOT=$(VIEWS_TIMING_ROOT) BUILD_DIR=$(FLOW_BUILD) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_TIMING_OPENROAD := timeout 900 openroad -no_init -no_splash -exit -threads 1
+VIEWS_LIBERTY_CHECK := timeout 1800 python3 $(VIEWS_TIMING_SCRIPTS)/check_liberty.py --build $(FLOW_BUILD) \
+  --views $(VIEWS_DIR) --jobs $(VIEWS_TIMING_JOBS)
+VIEWS_SDC_CHECK := VIEWS_NETLIST=$(VIEWS_DIR)/mljet_dpd.v timeout 600 sta -no_init -exit \
+  $(VIEWS_TIMING_SCRIPTS)/check_sdc.tcl
+
+VIEWS_TIMING_PARTS := $(addprefix views-timing-liberty-,$(VIEWS_CORNERS)) views-timing-netlist views-timing-spef \
+  $(addprefix views-timing-sdc-,$(VIEWS_MODES))
+
+.PHONY: views-timing views-timing-inputs $(VIEWS_TIMING_PARTS) check-views-timing check-views-timing-bad
+
+# Every view is written afresh from the final database
+# The database is no prerequisite, so that a view never starts the flow.
+views-timing: $(VIEWS_TIMING_PARTS)
+
+views-timing-inputs:
+	@for file in $(VIEWS_TIMING_DB) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TIMING_SOURCE_SPEF_$(corner))); do \
+	  test -f $$file || { echo "FAIL: views: missing $$file"; exit 1; }; \
+	done
+	mkdir -p $(VIEWS_DIR)
+
+# Timing model of the functional mode, one session a corner
+$(addprefix views-timing-liberty-,$(VIEWS_CORNERS)): views-timing-liberty-%: views-timing-inputs
+	$(VIEWS_TIMING_ENV) VIEWS_CORNER=$* $(VIEWS_TIMING_OPENROAD) $(VIEWS_TIMING_SCRIPTS)/write_liberty.tcl \
+	  || { echo "FAIL: views: $* model not written"; exit 1; }
+
+# Netlists with and without supply pins
+views-timing-netlist: views-timing-inputs
+	$(VIEWS_TIMING_ENV) $(VIEWS_TIMING_OPENROAD) $(VIEWS_TIMING_SCRIPTS)/write_netlist.tcl \
+	  || { echo "FAIL: views: netlists not written"; exit 1; }
+
+# Parasitics of each corner as extracted
+views-timing-spef: views-timing-inputs
+	$(foreach corner,$(VIEWS_CORNERS),cp $(VIEWS_TIMING_SOURCE_SPEF_$(corner)) $(VIEWS_DIR)/mljet_dpd_$(corner).spef.new \
+	  && mv $(VIEWS_DIR)/mljet_dpd_$(corner).spef.new $(VIEWS_DIR)/mljet_dpd_$(corner).spef &&) true
+
+# Boundary constraints of each mode
+$(addprefix views-timing-sdc-,$(VIEWS_MODES)): views-timing-sdc-%: views-timing-inputs
+	$(VIEWS_TIMING_ENV) VIEWS_MODE=$* $(VIEWS_TIMING_OPENROAD) $(VIEWS_TIMING_SCRIPTS)/write_sdc.tcl \
+	  || { echo "FAIL: views: $* constraints not written"; exit 1; }
+
+# Models against the block, then the constraints read back on the netlist
+check-views-timing: views-timing
+	$(VIEWS_LIBERTY_CHECK) --work $(VIEWS_TIMING_WORK)/liberty \
+	  || { echo "FAIL: views: model check failed or stopped"; exit 1; }
+	VIEWS_MODE=func VIEWS_SDC=$(VIEWS_DIR)/mljet_dpd_func.sdc $(VIEWS_SDC_CHECK) \
+	  || { echo "FAIL: views: func constraints check failed or stopped"; exit 1; }
+	VIEWS_MODE=shift VIEWS_SDC=$(VIEWS_DIR)/mljet_dpd_shift.sdc $(VIEWS_SDC_CHECK) \
+	  || { echo "FAIL: views: shift constraints check failed or stopped"; exit 1; }
+
+# Damage copies of a model and of a constraint file, and expect each rejected
+check-views-timing-bad: views-timing
+	rm -rf $(VIEWS_TIMING_BAD)
+	python3 $(VIEWS_TIMING_ROOT)/tests/cases/liberty_damage.py --model $(VIEWS_DIR)/mljet_dpd_typ.lib \
+	  --out $(VIEWS_TIMING_BAD)
+	python3 $(VIEWS_TIMING_ROOT)/tests/cases/sdc_damage.py --sdc $(VIEWS_DIR)/mljet_dpd_func.sdc \
+	  --out $(VIEWS_TIMING_BAD)
+	$(call expect_failure,$(VIEWS_LIBERTY_CHECK) --corners typ --model typ=$(VIEWS_TIMING_BAD)/missing_arc.lib --work $(VIEWS_TIMING_BAD)/missing_arc,^FAIL: liberty typ: rx_q\[15\] has no setup arc from clk_core,$(VIEWS_TIMING_BAD)/missing_arc.log)
+	$(call expect_failure,$(VIEWS_LIBERTY_CHECK) --corners typ --model typ=$(VIEWS_TIMING_BAD)/shifted_table.lib --work $(VIEWS_TIMING_BAD)/shifted_table,^FAIL: liberty typ: dac_i\[0\] clock to output max rise off by,$(VIEWS_TIMING_BAD)/shifted_table.log)
+	$(call expect_failure,$(VIEWS_LIBERTY_CHECK) --corners typ --model typ=$(VIEWS_TIMING_BAD)/bad_number.lib --work $(VIEWS_TIMING_BAD)/bad_number,^FAIL: liberty typ: cannot read the model cleanly: .*is not a float,$(VIEWS_TIMING_BAD)/bad_number.log)
+	$(call expect_failure,VIEWS_MODE=func VIEWS_SDC=$(VIEWS_TIMING_BAD)/unmatched_pin.sdc $(VIEWS_SDC_CHECK),^FAIL: sdc func: unmatched or rejected object: .*_gone/CLK. not found,$(VIEWS_TIMING_BAD)/unmatched_pin.log)
+	$(call expect_failure,VIEWS_MODE=func VIEWS_SDC=$(VIEWS_TIMING_BAD)/sourced.sdc $(VIEWS_SDC_CHECK),^FAIL: sdc func: the constraints are not self-contained: the file sources another file,$(VIEWS_TIMING_BAD)/sourced.log)
+	$(call expect_failure,VIEWS_MODE=func VIEWS_SDC=$(VIEWS_TIMING_BAD)/dropped_budget.sdc $(VIEWS_SDC_CHECK),^FAIL: sdc func: no input delay on rx_i\[3\],$(VIEWS_TIMING_BAD)/dropped_budget.log)
