@@ -100,11 +100,15 @@ if {$left > 0} {
   # (RSZ-0074).
   set buffering [expr {$round > 1 ? "-skip_buffering" : ""}]
   # Buffer removal in setup repair took apart a fanout repair and left an
-  # inverter driving 36 loads, so the round keeps every buffer and repairs
-  # slew, capacitance and fanout again after the timing repairs.
+  # inverter driving 36 loads, so the round keeps every buffer, and the first
+  # round repairs slew, capacitance and fanout again after the timing repairs.
+  # In the second round that repair stopped on a net that hold repair had
+  # buffered (RSZ-0074).
   repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal {*}$buffering
   repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
-  repair_design -cap_margin 10 -slew_margin 10
+  if {$round == 1} {
+    repair_design -cap_margin 10 -slew_margin 10
+  }
 
   # Buffer each SRAM input that arrives with a slow edge
   # repair_design leaves the nets into the SRAMs alone, and a hold delay cell
