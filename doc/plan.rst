@@ -611,6 +611,26 @@ The regions follow the data flow, with the inner corner of the L as the hub.
   channels and the canceller. The register port sits at the south edge between
   x = 500 and 750 µm.
 
+The placement by unit (runs record, Closure from one clean rebuild, picture
+of run 17) shows how far each unit follows this plan.
+
+* The predistorter fills the north arm between the LUT column and its
+  ``itp_in`` and ``dac`` pins, so it sits between its SRAMs and its pins. Its
+  table registers, about 5% of its cells, stand in the LUT channels.
+* The canceller sits between the bulk-delay SRAM and the ``rx`` pins, with 90%
+  of its cells in the south-west quarter. Its ``itp_out`` pins stand on the
+  north edge, about 700 µm above it, so that output bus crosses the
+  predistorter's region on its 3.6 ns output budget.
+* The engine has no SRAM and no pins. It sits between the canceller, the
+  predistorter and the capture array, and 63% of its cells lie in the east
+  arm, above the capture SRAMs.
+* The capture unit sits on its four SRAMs, in the channel between their rows,
+  but not between them and its ``obs`` pins, which stand about 420 µm north
+  of the upper SRAM row on the notch edge, with the engine in between. Its
+  observation registers stand just above ``u_obs0``.
+* The register port sits at its ``reg`` pins on the south edge, most of it
+  east of them.
+
 Macros stand on the Metal5 strap pitch and keep a 20 µm halo on their other
 edges. Pins are placed by name, in bit order, on Metal3 on vertical edges and
 Metal4 on horizontal edges. The power grid is built before the pins, and a pin

@@ -140,7 +140,7 @@ unit-image:
 
 # Classes of the 20 worst setup paths at global route, after routing and at the end
 PATH_CLASSES := $(CHECKS_ENV) openroad -no_init -no_splash -exit -threads 2 $(CHECKS_SCRIPTS)/path_classes.tcl
-path-classes:
+path-classes: $(FLOW_BUILD)/groute.odb
 	mkdir -p $(CHECKS_BUILD)/path_classes
 	CLASS_DB=$(FLOW_BUILD)/groute.odb $(PATH_CLASSES) > $(CHECKS_BUILD)/path_classes/groute.log
 	CLASS_DB=$(FLOW_BUILD)/routed.odb CLASS_SPEF=$(FLOW_BUILD)/final/input_1_slow.spef $(PATH_CLASSES) \

@@ -94,7 +94,7 @@ repair_design -cap_margin 20 -slew_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 
 # Repair slew, capacitance and fanout again
-# Buffer removal in setup repair left an inverter driving 36 loads.
+# Setup repair can remove buffers that design repair placed.
 repair_design -cap_margin 20 -slew_margin 20
 repair_timing -hold -hold_margin 0.04 -setup_margin 0.0
 apply_padding

@@ -99,8 +99,7 @@ if {$left > 0} {
   # net rerouted in the first round, whose global route it could not rebuild
   # (RSZ-0074).
   set buffering [expr {$round > 1 ? "-skip_buffering" : ""}]
-  # Buffer removal in setup repair took apart a fanout repair and left an
-  # inverter driving 36 loads, so the round keeps every buffer, and the first
+  # Setup repair keeps the buffers that design repair placed, and the first
   # round repairs slew, capacitance and fanout again after the timing repairs.
   # In the second round that repair stopped on a net that hold repair had
   # buffered (RSZ-0074).
@@ -108,6 +107,47 @@ if {$left > 0} {
   repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
   if {$round == 1} {
     repair_design -cap_margin 10 -slew_margin 10
+  }
+
+  # Upsize the drivers of slow edges
+  # On extracted parasitics repair_design reported slew violations and changed
+  # nothing: in run 16 an inverter kept 36 loads with a 1.28 ns edge. Each
+  # such driver takes the strongest cell of its kind.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set upsized [dict create]
+  foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst eq "NULL" || [dict exists $upsized [$inst getName]]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> kind strength]} {
+        continue
+      }
+      set best ""
+      set best_strength $strength
+      foreach candidate [[ord::get_db] getLibs] {
+        foreach cell [$candidate getMasters] {
+          if {[regexp "^${kind}_(\[0-9\]+)\$" [$cell getName] -> size] && $size > $best_strength
+              && [lsearch -exact $dont_use_cells [$cell getName]] < 0} {
+            set best [$cell getName]
+            set best_strength $size
+          }
+        }
+      }
+      if {$best ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        dict set upsized [$inst getName] $best
+        puts "Upsized [$inst getName] from $master to $best for a slow edge at $pin_name"
+      }
+    }
   }
 
   # Buffer each SRAM input that arrives with a slow edge
