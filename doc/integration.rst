@@ -8,21 +8,24 @@ next to it. The block runs from ``clk_core`` (7.29 ns) and, for its register
 port, from ``clk_reg`` (20 ns). It takes VDD and VSS at 1.2 V on TopMetal1
 straps, and you can route over it on TopMetal2 and on reserved Metal5 tracks.
 
-The figures in this guide come from the final database of flow run 15 at
-commit 6ba69e2. Some are from the flow and the project's own checks on that
-database, and the rest from the fourth full sign-off run on it, made at commit
-bac45be (runs record, Sign-off runs). The block is not yet released, because
-the project's manufacturability audit still counts 30 clock trunk segments on
-Metal2 and Metal3. The figures will be replaced by those of the build that is
-handed off.
+The figures in this guide come from flow run 17, which ``make signoff`` built
+at commit 4adf432 from an empty build folder. Some are from the flow and the
+project's own checks on its final database, and the rest from the sign-off run
+that the same command made on that database. The sign-off verdict is the last
+line of ``build/signoff/mljet_dpd.log``, which reads ``SIGNOFF PASS mljet_dpd:
+30 passed; not applicable: frozen, rebuilt, levels, faults``. The project's
+manufacturability audit on the final database of run 17 still counts 13 clock
+trunk segments off Metal4 and Metal5, 12 of them on Metal3 and one on Metal2.
+This guide does not state whether the block is released, because the README
+does.
 
 Outline
 -------
 
-The die is the bounding box of the L, 1950.72 x 1500.66 µm, with its origin at
-the lower-left corner. The notch is 975.36 x 748.44 µm and reaches from
-(975.36, 752.22) to the upper-right corner of the die. The abstract has no
-shape in the notch, so you may place and route there freely.
+In flow run 17 the die is the bounding box of the L, 1950.72 x 1500.66 µm,
+with its origin at the lower-left corner. The notch is 975.36 x 748.44 µm and
+reaches from (975.36, 752.22) to the upper-right corner of the die. The
+abstract has no shape in the notch, so you may place and route there freely.
 
 ==========  ===============  ================
 Corner      x (µm)           y (µm)
@@ -48,7 +51,8 @@ Pins
 Every signal pin is 0.24 µm wide and reaches 1 µm into the block from its
 edge. Pins on vertical edges are on Metal3 and pins on horizontal edges on
 Metal4, on the notch edges as well. The abstract leaves a gap of the layer's
-minimum spacing around each pin, so a minimum-width wire can reach it.
+minimum spacing around each pin, so a minimum-width wire can reach it. The
+positions below are the pin centres of flow run 17.
 
 ==============================  ============  =======  ======================
 Ports                           Edge          Layer    Position (µm)
@@ -64,10 +68,17 @@ Ports                           Edge          Layer    Position (µm)
 ``clk_core``, ``rst_core_n``    south         Metal4   x = 819.36 and 824.16
 ==============================  ============  =======  ======================
 
-In flow run 15 the bits of the data and register buses do not follow their
-index along the edge, so take every pin position from the abstract. The document Converter pin order
-lists the 66 pins of the notch in order from its inner corner, with their
-coordinates.
+In flow run 17 the pins of every bus follow their index along the edge. Each
+data interface starts with its ``valid`` pin, followed by the ``i`` bits and
+then the ``q`` bits, each from bit 0 upward, counted from the lower end of a
+vertical edge and from the west end of a horizontal edge. On the south edge
+the scan pins run from west to east as ``scan_mode``, ``scan_en``,
+``scan_in`` and ``scan_out``, and the register pins as ``reg_req``,
+``reg_we``, ``reg_ack``, ``reg_addr``, ``reg_wdata`` and ``reg_rdata``. The
+pitch is not uniform, because some pins are moved clear of the Metal4 supply
+stripes. Take every pin position from the abstract. The document Converter
+pin order lists the 66 pins of the notch in order from its inner corner, with
+their coordinates.
 
 Interface timing
 ----------------
@@ -76,14 +87,14 @@ The port budgets in ``flow/sdc/func.sdc`` count from the clock edge as it
 arrives at the block's registers, not from the clock pin. The constraints use
 the sign-off command's port budget procedure (``at_mean_arrival``), which
 takes as reference the flop whose clock arrival lies nearest the mean over
-all flops of that clock. In the sign-off run on flow run 15 the mean arrival
+all flops of that clock. In the sign-off run on flow run 17 the mean arrival
 behind each clock pin was:
 
 =========  ==========  =========  ==========
 Clock      slow (ns)   typ (ns)   fast (ns)
 =========  ==========  =========  ==========
-clk_core   2.146       1.349      0.908
-clk_reg    0.540       0.346      0.231
+clk_core   2.131       1.339      0.900
+clk_reg    0.535       0.342      0.231
 =========  ==========  =========  ==========
 
 If your clock tree treats ``clk_core`` as a sink with this mean arrival as its
@@ -104,7 +115,7 @@ models among the hand-off views carry the same timing as arcs from the clock
 pins, so you need no offset when you time with them.
 
 The slack columns give the margin at the pins in the sign-off run on flow
-run 15, setup at the slow corner and hold at the fast corner. Setup slack is
+run 17, setup at the slow corner and hold at the fast corner. Setup slack is
 time that you may add to the budget. Hold slack is how much earlier an input
 may change, or how much hold your capturing flop may need beyond its own path.
 
@@ -113,84 +124,86 @@ Ports                                    Clock     Direction  Budget  Block's  S
                                                               (ns)    share    slow (ns)    fast (ns)
                                                                       (ns)
 =======================================  ========  =========  ======  =======  ===========  ==========
-``rx_*``                                 clk_core  in         3.3     3.77     2.133        0.025
-``itp_in_*``                             clk_core  in         3.6     3.47     1.662        0.050
-``itp_out_*``                            clk_core  out        3.6     3.47     2.003        0.253
-``dac_*``                                clk_core  out        2.6     4.47     3.842        0.079
-``obs_*``                                clk_core  in         2.6     4.47     1.889        0.126
-``reg_we``, ``reg_addr``, ``reg_wdata``  clk_reg   in         10.0    9.78     8.314        0.129
-``reg_ack``, ``reg_rdata``               clk_reg   out        10.0    9.78     9.103        0.144
-``scan_in[6:0]``                         clk_core  in         2.0     5.07     3.615        0.031
-``scan_out[6:0]``                        clk_core  out        2.0     5.07     3.482        0.259
-``scan_in[7]``                           clk_reg   in         2.0     17.78    17.264       0.065
-``scan_out[7]``                          clk_reg   out        2.0     17.78    16.905       0.229
+``rx_*``                                 clk_core  in         3.3     3.77     2.159        0.220
+``itp_in_*``                             clk_core  in         3.6     3.47     0.752        0.058
+``itp_out_*``                            clk_core  out        3.6     3.47     2.263        0.193
+``dac_*``                                clk_core  out        2.6     4.47     3.818        0.142
+``obs_*``                                clk_core  in         2.6     4.47     1.925        0.155
+``reg_we``, ``reg_addr``, ``reg_wdata``  clk_reg   in         10.0    9.78     8.485        0.128
+``reg_ack``, ``reg_rdata``               clk_reg   out        10.0    9.78     9.084        0.138
+``scan_in[6:0]``                         clk_core  in         2.0     5.07     3.602        0.062
+``scan_out[6:0]``                        clk_core  out        2.0     5.07     3.742        0.227
+``scan_in[7]``                           clk_reg   in         2.0     17.78    17.260       0.072
+``scan_out[7]``                          clk_reg   out        2.0     17.78    16.833       0.236
 =======================================  ========  =========  ======  =======  ===========  ==========
 
 ``reg_req``, ``rst_core_n`` and ``rst_reg_n`` are asynchronous and need no
 timing relation to either clock. Each passes a two-flop synchronizer, and the
 constraints only bound the delay from the pin to the first flop to one core
-period (7.29 ns), with no hold check. The worst slack on that bound was
-6.262 ns for ``reg_req`` and 4.562 ns for the resets, both at the slow corner.
-The register handshake itself is given in the Mljet-DPD interface (Register
-handshake). It needs ``clk_core`` to run at least as fast as ``clk_reg``.
+period (7.29 ns), with no hold check. In the sign-off run on flow run 17 the
+worst slack on that bound was 6.269 ns for ``reg_req`` and 4.577 ns for the
+resets, both at the slow corner. The register handshake itself is given in
+the Mljet-DPD interface (Register handshake). It needs ``clk_core`` to run at
+least as fast as ``clk_reg``.
 
 Converter interface
 ~~~~~~~~~~~~~~~~~~~
 
 The DAC bus leaves 33 flops (sg13g2_sdfrbpq_1) through one sg13g2_buf_4 each,
 and the observation bus enters the block on the notch's south edge. Converter
-pin order gives the timing of the DAC bus of flow run 15 from the ``clk_core``
-pin, with the
-0.95 and 1.05 derates of the constraints and the driving cell on the clock
-input:
+pin order gives the timing of the DAC bus of flow run 17 from the ``clk_core``
+pin, with the 0.95 and 1.05 derates of the constraints and the driving cell on
+the clock input:
 
 =======  ==========================  ============================
 Corner   Insertion delay to the DAC  Clock to output at ``dac``
          flops, min to max (ns)      pins, min to max (ns)
 =======  ==========================  ============================
-slow     1.856 to 2.264              2.349 to 2.881
-typ      1.165 to 1.422              1.472 to 1.804
-fast     0.791 to 0.963              0.992 to 1.212
+slow     2.003 to 2.224              2.476 to 2.890
+typ      1.258 to 1.399              1.554 to 1.807
+fast     0.853 to 0.949              1.047 to 1.213
 =======  ==========================  ============================
 
-At the slow corner the DAC bus has settled 2.881 ns after a rising edge at the
+At the slow corner the DAC bus has settled 2.890 ns after a rising edge at the
 ``clk_core`` pin, and at the fast corner it holds its old value for at least
-0.992 ns after the edge.
+1.047 ns after the edge.
 
 Clocks
 ------
 
-``clk_core`` drives 5,141 clock pins, the 5,133 core flops and the eight SRAMs.
-Its targets are an insertion delay of at most 2.7 ns and a skew of at most
-0.6 ns at every corner, because the converter interface samples the DAC bus on
-this clock. ``clk_reg`` drives the 85 flops of the register port's own side
-and stays local to the south edge. Clock nets are held to transitions of
-0.22 ns, and the worst clock pin saw 46.5 ps at the typical corner in sign-off.
+In flow run 17 ``clk_core`` drives 5,141 clock pins, the 5,133 core flops and
+the eight SRAMs. Its targets are an insertion delay of at most 2.7 ns and a
+skew of at most 0.6 ns at every corner, because the converter interface
+samples the DAC bus on this clock. ``clk_reg`` drives the 85 flops of the
+register port's own side and stays local to the south edge. Clock nets are
+held to transitions of 0.22 ns, and the worst clock pin saw 47.6 ps at the
+typical corner in the sign-off run on flow run 17.
 
 The project's own clock check (``make check-clocks`` on the final database of
-flow run 15) measures the latest arrival of each clock at its register and
+flow run 17) measures the latest arrival of each clock at its register and
 SRAM clock pins, and the skew as the spread of those late arrivals:
 
 =======  ====================  ===============  ====================  ===============
 Corner   clk_core insertion    clk_core skew    clk_reg insertion     clk_reg skew
          (ns)                  (ns)             (ns)                  (ns)
 =======  ====================  ===============  ====================  ===============
-slow     2.383                 0.360            0.571                 0.010
-typ      1.516                 0.232            0.367                 0.010
-fast     1.043                 0.188            0.249                 0.012
+slow     2.338                 0.317            0.568                 0.014
+typ      1.476                 0.199            0.366                 0.013
+fast     1.011                 0.162            0.249                 0.016
 =======  ====================  ===============  ====================  ===============
 
 The sign-off run on the same database reports a ``clk_core`` latency of
-2.146 ns (the mean arrival at the slow corner) and a skew of 0.327 ns by its
-own measure. At each of the 177 registers at the ports of ``clk_core`` the
-clock arrives within 0.192 ns of the mean at the slow corner, 0.122 ns at
-typical and 0.075 ns at fast.
+2.131 ns (the mean arrival at the slow corner) and a skew of 0.290 ns by its
+own measure. At each of the 178 registers at the ports of ``clk_core`` the
+clock arrives within 0.189 ns of the mean at the slow corner, 0.119 ns at
+typical and 0.071 ns at fast.
 
 Power
 -----
 
 The block's supply pins are its TopMetal1 straps, which run from south to
-north. VDD and VSS straps alternate 37.8 µm apart.
+north. The straps below are those of flow run 17. VDD and VSS straps
+alternate 37.8 µm apart.
 
 =====  ======  =========================  ==========  ==========
 Net    Straps  Centre of the first strap  Pitch (µm)  Width (µm)
@@ -216,17 +229,17 @@ feed the straps at least at those points. Feeding through TopVia2 elsewhere
 along a strap is possible, because each strap is a pin over its full length,
 but it was not analysed.
 
-The sign-off run on flow run 15 measured the static drop with ideal supplies
+The sign-off run on flow run 17 measured the static drop with ideal supplies
 at those points and the activity of the bench workload at the typical corner:
 
 =====  ====================  ============  ========================
 Net    Drop                  Limit         Worst point (x, y in µm)
 =====  ====================  ============  ========================
-VDD    0.56% (6.77 mV)       2% (24 mV)    (296.1, 778.2)
-VSS    0.54% (6.46 mV)       2% (24 mV)    (617.2, 721.7)
+VDD    0.55% (6.63 mV)       2% (24 mV)    (354.2, 959.7)
+VSS    0.56% (6.74 mV)       2% (24 mV)    (354.2, 956.6)
 =====  ====================  ============  ========================
 
-The workload draws 49.5 mW (about 41 mA on each rail). Its activity comes from
+The workload draws 49.3 mW (about 41 mA on each rail). Its activity comes from
 a simulation without cell delays, so glitch power is left out. Dynamic drop
 was not analysed.
 
@@ -237,7 +250,7 @@ Metal5 tracks lie at a pitch of 0.42 µm from the die's lower edge. Above each
 Metal5 strap, count the tracks from the first one whose wire clears the strap
 by the wide spacing of 0.24 µm. Tracks 3, 6, 9 and so on, up to the next
 strap, are reserved for you across the whole width of the die. Below the
-lowest strap the count starts at the track on the die's edge. Flow run 15 has
+lowest strap the count starts at the track on the die's edge. Flow run 17 has
 1,143 reserved tracks from y = 0.84 to 1500.24 µm, 1.26 µm apart within each
 run between two straps. Above the VSS strap from y = 27.82 to 28.46 µm, for
 example, the first counted track is at 28.98 µm and the reserved tracks are at
@@ -305,7 +318,7 @@ Scan
 Every flop is a scan flop, stitched into eight chains by placement. No chain
 changes clock. The clock gates take ``scan_en`` as their test enable, and with
 ``scan_mode`` high the reset pins drive the internal resets directly. The
-chain lengths are those of the chain report of flow run 15, which
+chain lengths are those of the chain report of flow run 17, which
 ``make check-scan`` found to match the final netlist. The same check shifted
 patterns through every chain of that netlist in simulation.
 
@@ -328,9 +341,9 @@ For shift, drive ``scan_mode`` and ``scan_en`` high and both clocks at 40 ns
 (25 MHz) from the tester, and hold both reset pins inactive. In
 ``flow/sdc/shift.sdc`` every data and scan port has a budget of 10 ns (minimum
 0 ns) against the mean arrival of its clock, which leaves the block 29.78 ns.
-The sign-off run had at least 27.199 ns of setup slack at any port in shift at
-the slow corner, and 0.031 ns of hold slack on the scan inputs at the fast
-corner. Neither mode times the capture cycle (``scan_mode`` high and
+The sign-off run on flow run 17 had at least 27.062 ns of setup slack at any
+port in shift at the slow corner, and 0.062 ns of hold slack on the scan inputs
+at the fast corner. Neither mode times the capture cycle (``scan_mode`` high and
 ``scan_en`` low) on its own. Its data paths are those of the functional mode,
 timed at 7.29 ns.
 
@@ -388,5 +401,5 @@ read with the fast corner.
 * Each constraint file stands alone, reads on the netlist view without a
   warning, propagates both clocks and budgets every data port.
 
-The sign-off run treated the SRAMs as the kit's black boxes in DRC and LVS, and
-it did not check density.
+The sign-off run on flow run 17 treated the SRAMs as the kit's black boxes in
+DRC and LVS, and it did not check density.

@@ -177,6 +177,39 @@ the fix.
      - 763,839
      - `Sign-off runs <r12_signoff.rst>`_
 
+   * - 16
+     - design as run 15; pins clear of the stripes and in bit order,
+       transition limits, calibrated wire model, trunks routed first
+     - ECO first round (the second stopped, RSZ-0074), sign-off without the
+       transition fix
+     - 0.092 extracted before the ECO (-0.395 after global route), 0.124
+       after the first ECO round
+     - 0.000
+     - 0.012
+     - 0
+     - 0 router markers
+     - 774,440
+     - `Closure from one clean rebuild <r13_closure.rst>`_
+   * - 17
+     - as run 16, ECO upsizes the drivers of slow edges (commit 4adf432)
+     - ``make signoff`` from an empty build folder: GDS, own checks, views,
+       sign-off
+     - 0.130 at sign-off's slow corner (0.092 extracted before the ECO,
+       -0.395 after global route)
+     - 0.000
+     - 0.031
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 774,600
+     - `Closure from one clean rebuild <r13_closure.rst>`_
+
+Runtimes of run 17 on eight threads, in one ``make signoff`` of 68 minutes:
+synthesis, scan and floorplan about 2 minutes, placement 3.9 minutes, scan
+stitching 1 minute, clock tree 1.3 minutes, global route 1.6 minutes, the
+trunk pass 1.5 minutes, detailed route with antenna repair 17 minutes, the
+ECO 12 minutes for its first round and 7 for its second, then the own
+checks, views and reports beside the sign-off command (21 minutes for its DRC).
+
 Runtimes of runs 12, 14 and 15 on eight threads: scan replacement and floorplan
 7 seconds, scan stitching half a minute, clock tree and repair 1.5 minutes,
 routing 22 minutes, and the ECO stage 11 minutes for its first round and 7
