@@ -410,8 +410,9 @@ the planned size from here on.
 
 Synthesis keeps the hierarchy (``SYNTH_HIERARCHICAL=1``), so every standard
 cell of the netlist belongs to exactly one unit instance of ``mljet_dpd``. The
-figures below come from the synthesized netlist of flow run 15 at commit
-6ba69e2. They count standard cells without the eight SRAM macros, and they
+figures below come from the synthesized netlist of flow run 17 at commit
+4adf432, which is the netlist of run 15, since neither the RTL nor the
+synthesis settings changed between them. They count standard cells without the eight SRAM macros, and they
 include the inverters and buffers of the mapped netlist. The block holds 42,914
 cells, 1.43 times the planned 30,000. The reset synchronizers and the buffers
 and tie cell of the top module are listed as Top.

@@ -350,8 +350,15 @@ Every other own check passed on run 17's final database, and each bad-input
 test rejected its planted faults: floorplan, scan shift through all eight
 chains, audit, four-state reset, utilization (55.1% final), clock insertion
 and skew at three corners, cell count by unit, reset trees, the views, and
-the path classes. The release run with ``--release`` was made on the same
-database afterwards.
+the path classes.
+
+After run 17, two more runs of the sign-off command were made on its final
+database, in the same clone at commit 928b24c, which changes no flow input:
+``signoff run signoff/mljet_dpd.toml --release`` gave
+``SIGNOFF PASS mljet_dpd: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``, and a run with ``--record`` wrote runs/signoff.csv from run 17's
+figures (the file had held run 15's, which run 17 matched within the 2% that
+the record check allows).
 
 Not checked: density in DRC, the SRAMs inside (black boxes in DRC and LVS),
 dynamic drop, and the scan capture cycle, which no mode times.
