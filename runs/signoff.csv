@@ -3,16 +3,16 @@ mljet_dpd,bench_ch_interval_cycles,15
 mljet_dpd,bench_ec_latency_cycles,1
 mljet_dpd,bench_pd_interval_cycles,3
 mljet_dpd,bench_pd_latency_cycles,11
-mljet_dpd,cell_area_um2,763839
+mljet_dpd,cell_area_um2,774602
 mljet_dpd,core_area_um2,2.85333e+06
 mljet_dpd,die_area_um2,2.92737e+06
 mljet_dpd,excepted_endpoints,4942
 mljet_dpd,exceptions,20
-mljet_dpd,hold_slack_ns,0.025278
+mljet_dpd,hold_slack_ns,0.031402
 mljet_dpd,max_delays_ns,47.29
 mljet_dpd,period_ns,7.29
-mljet_dpd,power_mw,49.4568
-mljet_dpd,setup_slack_ns,0.087604
+mljet_dpd,power_mw,49.2631
+mljet_dpd,setup_slack_ns,0.130123
 mljet_dpd,synth_cells,42914
 mljet_dpd,timed_endpoints,26392
-mljet_dpd,wire_length_um,2.34738e+06
+mljet_dpd,wire_length_um,2.37026e+06
