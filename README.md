@@ -57,7 +57,7 @@ signoff/mljet_dpd.toml --release`) on the same database gave SIGNOFF PASS as wel
 
 ## Release 1.0
 
-Release 1.0 is the commit on main that adds this section. Its RTL, constraints,
+Release 1.0 is commit 9d8b054 on main, the commit that added this section. Its RTL, constraints,
 flow and check scripts are those of commit 4adf432, from which run 17 rebuilt
 every result; the commits after it change only documents, records and the
 generated converter pin table, so `make signoff` at the release commit
