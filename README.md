@@ -57,11 +57,11 @@ signoff/mljet_dpd.toml --release`) on the same database gave SIGNOFF PASS as wel
 
 ## Release 1.0
 
-Release 1.0 is commit 9d8b054 on main, the commit that added this section. Its RTL, constraints,
-flow and check scripts are those of commit 4adf432, from which run 17 rebuilt
-every result; the commits after it change only documents, records and the
-generated converter pin table, so `make signoff` at the release commit
-rebuilds the same database. The release run, `signoff run
+Release 1.0 is commit a13efcf on main, which holds this section and run
+17's sign-off record. Its RTL, constraints, flow and check scripts are those
+of commit 4adf432, from which run 17 rebuilt every result. The commits after
+4adf432 change only documents, records and the generated converter pin
+table, so `make signoff` at the release commit rebuilds the same database. The release run, `signoff run
 signoff/mljet_dpd.toml --release` at commit 928b24c on run 17's final
 database, gave SIGNOFF PASS: 30 checks pass, and frozen, rebuilt, levels and
 faults have nothing to judge.
