@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 CONFIG := signoff/mljet_dpd.toml
+ECO_CONFIG := signoff/mljet_dpd_trunk_eco.toml
 
 .PHONY: all ci model-test cases-check bench mutants coverage early signoff clean
 
@@ -27,39 +28,58 @@ include scripts/checks.mk
 include scripts/converter_pins.mk
 include flow/views_lef.mk
 include flow/views_timing.mk
+include eco/trunk_eco.mk
 
 # Own checks of what the sign-off command does not measure
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-audit check-audit-bad \
   check-four-state check-four-state-bad check-utilization check-clocks unit-size unit-size-bad \
   check-resets check-resets-bad
 
+# The released database is the ECO's
+RELEASE_DB := $(ECO_BUILD)/final/final.odb
+RELEASE_STEM := $(ECO_BUILD)/final/final
+RELEASE_CHECKS := SCAN_DB=$(RELEASE_DB) AUDIT_DB=$(RELEASE_DB) CLOCK_DB=$(RELEASE_DB) \
+  CLOCK_SPEF=$(RELEASE_STEM).spef RESET_DB=$(RELEASE_DB) RESET_SPEF_STEM=$(RELEASE_STEM) \
+  CONVERTER_DB=$(RELEASE_DB) CONVERTER_SPEF=$(RELEASE_STEM).spef VIEWS_SOURCE=$(ECO_BUILD)/final
+
 # Hand-off views and their checks
-.PHONY: views check-views reports
+.PHONY: views check-views reports check-clocks-release
 views: views-lef views-timing
 check-views: check-views-lef check-views-lef-bad check-views-timing check-views-timing-bad \
   check-converter-pins check-converter-pins-bad
 
-# Placement picture by unit and classes of the worst paths
-reports: unit-image path-classes path-classes-bad
+# Placement picture by unit, classes of the worst paths and the ECO's records
+reports: unit-image path-classes path-classes-bad eco-causes eco-images check-clocks-release
+
+# Clock figures of the release 1.0 database, for comparison
+check-clocks-release:
+	CLOCK_WORK=$(abspath build/checks/clocks_release_1.0) $(MAKE) check-clocks \
+	  CLOCK_DB=$(FLOW_BUILD)/final/final.odb CLOCK_SPEF=$(FLOW_BUILD)/final/final.spef
 
 # Rebuild every result from a clean checkout, then sign off
-# The sign-off command runs beside the project's own checks and the views.
-# Every part runs even when another fails, and the target fails at the end if
-# any part did.
-signoff: flow-final
+# Both configurations run beside the project's own checks and the views,
+# which all read the ECO's database. Every part runs even when another fails,
+# and the target fails at the end if any part did.
+SIGNOFF_RUNS := mljet_dpd:$(CONFIG) mljet_dpd_trunk_eco:$(ECO_CONFIG)
+signoff: flow-final eco-final
 	@mkdir -p build/signoff; \
-	(signoff run $(CONFIG) -j 11 --out build/signoff/mljet_dpd > build/signoff/mljet_dpd.log 2>&1; \
-	  echo $$? > build/signoff/mljet_dpd.status) & \
+	for entry in $(SIGNOFF_RUNS); do \
+	  name=$${entry%%:*}; config=$${entry#*:}; \
+	  (signoff run $$config -j 6 --out build/signoff/$$name > build/signoff/$$name.log 2>&1; \
+	    echo $$? > build/signoff/$$name.status) & \
+	done; \
 	status=0; \
-	$(MAKE) -k $(OWN_CHECKS) CLOCK_DB=$(FLOW_BUILD)/final/final.odb \
-	  CLOCK_SPEF=$(FLOW_BUILD)/final/final.spef 2>&1 | tee build/own_checks.log; \
+	CHECK_DB=$(RELEASE_DB) FINAL_DB=$(RELEASE_DB) $(MAKE) -k $(OWN_CHECKS) $(RELEASE_CHECKS) 2>&1 \
+	  | tee build/own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(MAKE) -k check-views reports 2>&1 | tee build/views.log; \
+	$(MAKE) -k check-views reports $(RELEASE_CHECKS) 2>&1 | tee build/views.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	wait; \
-	tail -n 40 build/signoff/mljet_dpd.log; \
-	test "$$(cat build/signoff/mljet_dpd.status)" = 0 || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: a part failed (build/own_checks.log, build/views.log, build/signoff/mljet_dpd.log)"; fi; \
+	for entry in $(SIGNOFF_RUNS); do \
+	  name=$${entry%%:*}; tail -n 40 build/signoff/$$name.log; \
+	  test "$$(cat build/signoff/$$name.status)" = 0 || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a part failed (build/own_checks.log, build/views.log, build/signoff/*.log)"; fi; \
 	exit $$status
 
 # Everything that CI runs on a landing

@@ -3,7 +3,7 @@
 set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set audit_db [expr {[info exists ::env(AUDIT_DB)] ? $::env(AUDIT_DB) : "$build_dir/final/final.odb"}]
-set example_count 5
+set example_count [expr {[info exists ::env(AUDIT_EXAMPLES)] ? $::env(AUDIT_EXAMPLES) : 5}]
 
 proc fail_now {message} {
   puts "FAIL: manufacturability: $message"
