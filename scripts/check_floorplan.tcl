@@ -94,7 +94,7 @@ foreach layer [$tech getLayers] {
 }
 verdict notch_layers [expr {[llength $open_layers] == 0}] "routing layers open in the notch: [expr {[llength $open_layers] ? $open_layers : {none}}]"
 
-# Utilization on the L-shaped core, padding not counted
+# Utilization on the L-shaped core, padding, fill and decap not counted
 set core_area [expr {([um $core_x1] - [um $core_x0]) * ([um $core_y1] - [um $core_y0]) \
   - ([um $core_x1] - [um [lindex $core_notch 0]]) * ([um $core_y1] - [um [lindex $core_notch 1]])}]
 set cell_area 0.0
@@ -108,8 +108,10 @@ foreach inst [$block getInsts] {
     set sram_area [expr {$sram_area + $area}]
     lappend srams $inst
   } else {
-    set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
+    if {[$master getType] ne "CORE_SPACER" && ![regexp {_(fill|decap)} [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
   }
 }
 set utilization [expr {($cell_area + $sram_area) / $core_area}]
