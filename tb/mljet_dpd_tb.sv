@@ -11,6 +11,7 @@ module mljet_dpd_tb;
   localparam int PdLimit = 15;
   localparam int EcLimit = 22;
   localparam int AccessLimit = 600;
+  localparam int SequencerArmSamples = 2;
   localparam longint Forever = 64'h0fff_ffff_ffff_ffff;
 
   // Register map
@@ -228,6 +229,7 @@ module mljet_dpd_tb;
   longint obs_last_edge = -100;
   longint obs_drop_from = -1;
   int obs_drop_count = 0;
+  longint obs_lost_edge = -1;
   longint obs_extra_from = -1;
   bit [31:0] obs_constant = '0;
   int mirror_delay = 4;
@@ -762,6 +764,7 @@ module mljet_dpd_tb;
     if (strobe && obs_drop_count > 0 && obs_drop_from >= 0 && next_edge >= obs_drop_from) begin
       strobe = 0;
       obs_drop_count--;
+      obs_lost_edge = next_edge;
     end
 
     // Add one strobe where both neighbours stay at least 3 cycles away
@@ -2268,6 +2271,73 @@ module mljet_dpd_tb;
     note("dropped sequencer capture left the tables alone, the next capture gave one pass");
   endtask
 
+  // Drop software captures with pd_adapt set and time the sequencer's arm
+  // One lost observation strobe frees the buffers at a known edge, and the
+  // sequencer must take them at once. The drop moves by one cycle in each round,
+  // so the rounds meet every phase of the stream against the register writes.
+  task automatic sequencer_rearm();
+    bit [31:0] status;
+    bit [31:0] value;
+    longint lost_edge;
+    int start_index;
+    int samples_after;
+    int latest_sample;
+
+    latest_sample = 0;
+    reg_write(AddressAlign, 3);
+    for (int round = 0; round < 12; round++) begin
+      clear_logs();
+      log_enable = 1;
+      follow_streams(0, 0);
+      wait_core(20);
+      reg_write(AddressCapture, CommandArm);
+      write_control(PdAdapt);
+      check_read(AddressStatus, StatusCapturing | 2, 32'h3F, "STATUS with pd_adapt set over a software capture");
+
+      // Lose one observation strobe, then find u[0] of the sequencer's capture
+      obs_lost_edge = -1;
+      obs_drop_from = core_cycle + 30 + round;
+      obs_drop_count = 1;
+      wait (obs_drop_count == 0);
+      lost_edge = obs_lost_edge;
+      wait_core(60);
+      check_read(AddressStatus, StatusCapturing | StatusDropped | 1, 32'hFF,
+                 "STATUS after a software capture dropped with pd_adapt set");
+      reg_read(12'hA00, value);
+      start_index = -1;
+      foreach (itp_log_value[n]) begin
+        if (itp_log_value[n] == value && itp_log_cycle[n] > lost_edge) begin
+          start_index = n;
+        end
+      end
+      if (start_index < 0) begin
+        fail($sformatf("u[0] %s of the sequencer's capture was not accepted after the lost strobe at cycle %0d",
+                       word_text(value), lost_edge));
+      end else begin
+        samples_after = 0;
+        foreach (itp_log_cycle[n]) begin
+          if (itp_log_cycle[n] > lost_edge && n <= start_index) begin
+            samples_after++;
+          end
+        end
+        if (samples_after > latest_sample) begin
+          latest_sample = samples_after;
+        end
+        if (samples_after > SequencerArmSamples) begin
+          fail($sformatf("u[0] of the sequencer's capture is interpolator sample %0d after the drop, %s %0d",
+                         samples_after, "the limit is", SequencerArmSamples));
+        end
+      end
+
+      // Stop the sequencer, which frees the buffers
+      write_control(0);
+      wait_status(StatusCapturing | 3, 0, 2000, "the sequencer letting the buffers go", status);
+    end
+    log_enable = 0;
+    note($sformatf("sequencer armed after 12 dropped software captures, u[0] at most interpolator sample %0d after",
+                   latest_sample));
+  endtask
+
   task automatic run_capture();
     bit [31:0] status;
     bit [31:0] value;
@@ -2491,6 +2561,7 @@ module mljet_dpd_tb;
     note("ownership of the buffers checked");
 
     sequencer_drop(indices, loop_gain, mu_p);
+    sequencer_rearm();
     stop_streams();
   endtask
 
