@@ -350,10 +350,13 @@ timed at 7.29 ns.
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database into
-``build/views``. It reads ``$(FLOW_BUILD)/final/final.odb`` and the extracted
-parasitics next to it, with ``FLOW_BUILD`` at ``build/flow`` unless you set
-it.
+``make views`` writes the views into ``build/views`` from the database in the
+folder ``VIEWS_SOURCE``, which is ``$(FLOW_BUILD)/final`` unless you set it,
+with ``FLOW_BUILD`` at ``build/flow``. The folder must hold ``final.odb``,
+``final.def``, ``final.gds`` and the extracted parasitics ``final.spef``,
+``final_slow.spef`` and ``final_fast.spef``, so you can write and check the
+views of another database (for example one after an ECO) without the flow's
+build folder. Set ``VIEWS_DIR`` as well to keep its views apart.
 
 .. list-table::
    :header-rows: 1
@@ -397,9 +400,82 @@ read with the fast corner.
   without a warning.
 * Layer 189/4 of the GDS holds exactly the L polygon.
 * The setup, hold and clock-to-output figures of each timing model agree with
-  the block's own timing within 30 ps at sampled ports of every interface.
+  the block's own timing within 5 ps at all 259 data, register and scan ports.
+  No hold requirement of the model is lower, and no clock-to-output higher,
+  than the block's by more than 2 ps, since either would hide a hold miss at
+  the chip.
 * Each constraint file stands alone, reads on the netlist view without a
   warning, propagates both clocks and budgets every data port.
 
 The sign-off run on flow run 17 treated the SRAMs as the kit's black boxes in
 DRC and LVS, and it did not check density.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by OpenSTA's ``write_timing_model`` in a session of its
+own for its corner, from the database, the corner's parasitics and
+``flow/sdc/func.sdc``. An input pin of the model carries the capacitance of the
+whole port net, and the chip times your driver against that capacitance. Every
+arc therefore starts at the cells on the port net, at the moment your driver
+has charged the pin.
+
+The session reads ``func.sdc`` without its ``set_driving_cell`` command,
+because ``write_timing_model`` would count the driver into every arc and the
+chip would count it again. OpenSTA cannot remove a driving cell once it is
+read, so the command is skipped while the file is read, and the flow's
+constraints stay as they are. A separate pass times every input port net with
+the SDC's drivers twice, on its extracted parasitics as the block is timed, and
+lumped into the pin capacitance as the chip will time it. Each wire from a port
+to a load then gets the difference of the two as its delay, and each load gets
+the block's own slew.
+
+The release 1.0 models gave each input port the driver's slew as an input
+transition instead. OpenSTA then timed the extracted port net from an ideal
+edge, which the chip's driver had already charged through the same
+capacitance. On ``clk_core`` (119 fF, most of it wire) this added 6.3 ps of
+wire delay at typical and slowed the edge at the first clock buffer from
+0.132 to 0.143 ns, so every ``clk_core`` arc was 11 to 12 ps late. The minimum
+clock-to-output at the DAC bus was higher than the block's, which is optimistic
+for hold at the converter, and the hold requirements of the ``obs`` inputs were
+up to 3.5 ps low.
+
+The table gives the minimum clock-to-output of ``dac_i[0]`` (rising output)
+and the spread of model less block over the 66 figures of the DAC bus. Both
+models were written from the release 1.0 final database of flow run 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Block
+     - 1.0 model
+     - DAC bus, 1.0 model
+     - Model now
+     - DAC bus, model now
+   * - slow
+     - 2.7353 ns
+     - 2.7476 ns
+     - +12.1 to +12.5 ps
+     - 2.7349 ns
+     - -0.6 to -0.2 ps
+   * - typ
+     - 1.7128 ns
+     - 1.7239 ns
+     - +10.8 to +11.3 ps
+     - 1.7124 ns
+     - -0.7 to -0.3 ps
+   * - fast
+     - 1.1501 ns
+     - 1.1610 ns
+     - +10.6 to +11.0 ps
+     - 1.1498 ns
+     - -0.6 to -0.3 ps
+
+Over all 3,108 figures of the three corners, the models now lie within 3.5 ps
+of the block, the setup and hold requirements within 0.1 ps, and no figure is
+optimistic for hold by more than 0.2 ps. The largest
+difference is on the ``itp_out`` outputs at slow, whose clock-to-output is up
+to 3.5 ps below the block's because the model drives each output's own net as
+a lumped load. That side is safe for hold. The release 1.0 models fail the
+check by up to 14.5 ps at slow.

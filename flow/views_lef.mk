@@ -2,12 +2,13 @@
 
 VIEWS_LEF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(VIEWS_LEF_ROOT)/build/flow
+VIEWS_SOURCE ?= $(FLOW_BUILD)/final
 VIEWS_DIR ?= $(VIEWS_LEF_ROOT)/build/views
 
 # Inputs
-VIEWS_LEF_DB ?= $(FLOW_BUILD)/final/final.odb
-VIEWS_LEF_DEF ?= $(FLOW_BUILD)/final/final.def
-VIEWS_LEF_SOURCE_GDS ?= $(FLOW_BUILD)/final/final.gds
+VIEWS_LEF_DB ?= $(VIEWS_SOURCE)/final.odb
+VIEWS_LEF_DEF ?= $(VIEWS_SOURCE)/final.def
+VIEWS_LEF_SOURCE_GDS ?= $(VIEWS_SOURCE)/final.gds
 
 # Outputs and work folders
 VIEWS_LEF := $(VIEWS_DIR)/mljet_dpd.lef

@@ -2,13 +2,16 @@
 
 VIEWS_TIMING_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(VIEWS_TIMING_ROOT)/build/flow
+VIEWS_SOURCE ?= $(FLOW_BUILD)/final
 VIEWS_DIR ?= $(VIEWS_TIMING_ROOT)/build/views
 
 # Inputs
-VIEWS_TIMING_DB := $(FLOW_BUILD)/final/final.odb
-VIEWS_TIMING_SOURCE_SPEF_slow := $(FLOW_BUILD)/final/final_slow.spef
-VIEWS_TIMING_SOURCE_SPEF_typ := $(FLOW_BUILD)/final/final.spef
-VIEWS_TIMING_SOURCE_SPEF_fast := $(FLOW_BUILD)/final/final_fast.spef
+# Every view comes from the database and parasitics in VIEWS_SOURCE, which
+# can be any folder that holds final.odb and the three final SPEF files.
+VIEWS_TIMING_DB := $(VIEWS_SOURCE)/final.odb
+VIEWS_TIMING_SOURCE_SPEF_slow := $(VIEWS_SOURCE)/final_slow.spef
+VIEWS_TIMING_SOURCE_SPEF_typ := $(VIEWS_SOURCE)/final.spef
+VIEWS_TIMING_SOURCE_SPEF_fast := $(VIEWS_SOURCE)/final_fast.spef
 
 # Outputs and work folders
 VIEWS_CORNERS := slow typ fast
@@ -21,9 +24,9 @@ VIEWS_TIMING_BAD := $(VIEWS_TIMING_WORK)/bad
 # The model check runs up to VIEWS_TIMING_JOBS sessions side by side.
 VIEWS_TIMING_JOBS ?= 3
 VIEWS_TIMING_SCRIPTS := $(VIEWS_TIMING_ROOT)/scripts/views
-VIEWS_TIMING_ENV := PROJECT_ROOT=$(VIEWS_TIMING_ROOT) BUILD_DIR=$(FLOW_BUILD) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_TIMING_ENV := PROJECT_ROOT=$(VIEWS_TIMING_ROOT) VIEWS_SOURCE=$(abspath $(VIEWS_SOURCE)) VIEWS_DIR=$(VIEWS_DIR)
 VIEWS_TIMING_OPENROAD := timeout 900 openroad -no_init -no_splash -exit -threads 1
-VIEWS_LIBERTY_CHECK := timeout 1800 python3 $(VIEWS_TIMING_SCRIPTS)/check_liberty.py --build $(FLOW_BUILD) \
+VIEWS_LIBERTY_CHECK := timeout 1800 python3 $(VIEWS_TIMING_SCRIPTS)/check_liberty.py --source $(VIEWS_SOURCE) \
   --views $(VIEWS_DIR) --jobs $(VIEWS_TIMING_JOBS)
 VIEWS_SDC_CHECK := VIEWS_NETLIST=$(VIEWS_DIR)/mljet_dpd.v timeout 600 sta -no_init -exit \
   $(VIEWS_TIMING_SCRIPTS)/check_sdc.tcl
@@ -33,7 +36,7 @@ VIEWS_TIMING_PARTS := $(addprefix views-timing-liberty-,$(VIEWS_CORNERS)) views-
 
 .PHONY: views-timing views-timing-inputs $(VIEWS_TIMING_PARTS) check-views-timing check-views-timing-bad
 
-# Every view is written afresh from the final database
+# Every view is written afresh from the source database
 # The database is no prerequisite, so that a view never starts the flow.
 views-timing: $(VIEWS_TIMING_PARTS)
 
@@ -81,6 +84,7 @@ check-views-timing-bad: views-timing
 	  --out $(VIEWS_TIMING_BAD)
 	$(call expect_failure,$(VIEWS_LIBERTY_CHECK) --corners typ --model typ=$(VIEWS_TIMING_BAD)/missing_arc.lib --work $(VIEWS_TIMING_BAD)/missing_arc,^FAIL: liberty typ: rx_q\[15\] has no setup arc from clk_core,$(VIEWS_TIMING_BAD)/missing_arc.log)
 	$(call expect_failure,$(VIEWS_LIBERTY_CHECK) --corners typ --model typ=$(VIEWS_TIMING_BAD)/shifted_table.lib --work $(VIEWS_TIMING_BAD)/shifted_table,^FAIL: liberty typ: dac_i\[0\] clock to output max rise off by,$(VIEWS_TIMING_BAD)/shifted_table.log)
+	$(call expect_failure,$(VIEWS_LIBERTY_CHECK) --corners typ --model typ=$(VIEWS_TIMING_BAD)/late_clock_to_output.lib --work $(VIEWS_TIMING_BAD)/late_clock_to_output,^FAIL: liberty typ: dac_i\[0\] clock to output min rise optimistic for hold by,$(VIEWS_TIMING_BAD)/late_clock_to_output.log)
 	$(call expect_failure,$(VIEWS_LIBERTY_CHECK) --corners typ --model typ=$(VIEWS_TIMING_BAD)/bad_number.lib --work $(VIEWS_TIMING_BAD)/bad_number,^FAIL: liberty typ: cannot read the model cleanly: .*is not a float,$(VIEWS_TIMING_BAD)/bad_number.log)
 	$(call expect_failure,VIEWS_MODE=func VIEWS_SDC=$(VIEWS_TIMING_BAD)/unmatched_pin.sdc $(VIEWS_SDC_CHECK),^FAIL: sdc func: unmatched or rejected object: .*_gone/CLK. not found,$(VIEWS_TIMING_BAD)/unmatched_pin.log)
 	$(call expect_failure,VIEWS_MODE=func VIEWS_SDC=$(VIEWS_TIMING_BAD)/sourced.sdc $(VIEWS_SDC_CHECK),^FAIL: sdc func: the constraints are not self-contained: the file sources another file,$(VIEWS_TIMING_BAD)/sourced.log)

@@ -15,7 +15,22 @@ ROOT = Path(__file__).resolve().parents[2]
 SCRIPTS = ROOT / "scripts" / "views"
 CORNERS = ("slow", "typ", "fast")
 
-# Sampled ports of each interface and their clocks
+# Every timed port of each interface and its clock, by bus or bit name
+# reg_req and the resets have no hold check, and scan_en and scan_mode are held constant, so they are left out.
+INTERFACES = [
+    ("rx", "clk_core", ["rx_i", "rx_q", "rx_valid"]),
+    ("itp_in", "clk_core", ["itp_in_i", "itp_in_q", "itp_in_valid"]),
+    ("obs", "clk_core", ["obs_i", "obs_q", "obs_valid"]),
+    ("reg inputs", "clk_reg", ["reg_we", "reg_addr", "reg_wdata"]),
+    ("scan inputs", "clk_core", [f"scan_in[{bit}]" for bit in range(7)]),
+    ("scan inputs", "clk_reg", ["scan_in[7]"]),
+    ("itp_out", "clk_core", ["itp_out_i", "itp_out_q", "itp_out_valid"]),
+    ("dac", "clk_core", ["dac_i", "dac_q", "dac_valid"]),
+    ("reg outputs", "clk_reg", ["reg_ack", "reg_rdata"]),
+    ("scan outputs", "clk_core", [f"scan_out[{bit}]" for bit in range(7)]),
+    ("scan outputs", "clk_reg", ["scan_out[7]"]),
+]
+# Ports printed in the table of each corner
 SAMPLE = [
     ("rx", "clk_core", ["rx_i[0]", "rx_q[15]", "rx_valid"]),
     ("itp_in", "clk_core", ["itp_in_i[0]", "itp_in_q[15]", "itp_in_valid"]),
@@ -35,6 +50,8 @@ KIND_TITLES = {
 }
 # Whether a model figure above the block's is pessimistic
 PESSIMISTIC_WHEN_HIGHER = {"setup": True, "hold": True, "output_max": True, "output_min": False}
+# Figures that the chip's hold checks use, and the sign of a model figure that would hide a hold miss
+HOLD_SIGN = {"hold": -1.0, "output_min": 1.0}
 ARC_ROLES = {"setup": "setup", "hold": "hold", "output": "Reg Clk to Q"}
 
 PORT_LINE = re.compile(
@@ -52,16 +69,19 @@ class Failures:
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Compare the timing models with the block's port timing")
-    parser.add_argument("--build", required=True, help="flow build folder that holds final/final.odb")
+    parser.add_argument("--source", required=True,
+                        help="folder of the database the views came from, with final.odb and the final SPEF files")
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--work", required=True, help="folder for logs and the wrapper")
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--model", action="append", default=[], metavar="CORNER=PATH",
                         help="model to check in place of the one in the views folder")
-    # The model sees the chip's driver on a lumped pin load and the clock ports' nets from an ideal edge,
-    # which moves its figures by up to about 17 ps from the block's. 30 ps leaves room for that and still
-    # rejects a port driver counted twice (about 95 ps at typ) or a clock-to-output of another corner.
-    parser.add_argument("--tolerance-ps", type=float, default=30.0)
+    # The model drives each output's own net as a lumped load, which puts its clock-to-output up to 3.5 ps
+    # below the block's at slow. Setup and hold requirements agree within 0.1 ps.
+    parser.add_argument("--tolerance-ps", type=float, default=5.0)
+    # A model figure on the optimistic side for hold hides a hold miss at the chip, so it gets a tolerance
+    # of its own that covers rounding and nothing else.
+    parser.add_argument("--hold-tolerance-ps", type=float, default=2.0)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each session")
     return parser.parse_args()
@@ -170,7 +190,8 @@ def main():
             return 1
         models[corner] = Path(path)
     netlist = views / "mljet_dpd.v"
-    for path in [netlist, Path(arguments.build) / "final" / "final.odb", *models.values()]:
+    source = Path(arguments.source).resolve()
+    for path in [netlist, source / "final.odb", *models.values()]:
         if not path.is_file():
             print(f"FAIL: liberty: missing {path}")
             return 1
@@ -183,22 +204,34 @@ def main():
     directions = {name: direction for name, direction, _ in ports}
     wrapper = work / "wrapper.v"
     write_wrapper(ports, wrapper)
-    sample = []
-    for interface, clock, names in SAMPLE:
+    widths = {name: width for name, _, width in ports}
+    timed = []
+    for interface, clock, names in INTERFACES:
         for name in names:
             base = name.split("[")[0]
             if base not in directions:
-                print(f"FAIL: liberty: sampled port {name} is not a port of {netlist}")
+                print(f"FAIL: liberty: port {name} is not a port of {netlist}")
                 return 1
-            sample.append((interface, name, clock, directions[base]))
-    print(f"Block {Path(arguments.build).resolve() / 'final' / 'final.odb'} with the SPEF of each corner")
-    print(f"Sampled {len(sample)} ports of {len(SAMPLE)} interfaces at {', '.join(corners)}, "
-          f"tolerance {arguments.tolerance_ps:.0f} ps")
+            bits = [name]
+            if base == name and widths[base]:
+                high, low = (int(index) for index in widths[base].strip("[]").split(":"))
+                bits = [f"{base}[{bit}]" for bit in range(low, high + 1)]
+            timed.extend((interface, bit, clock, directions[base]) for bit in bits)
+    timed_names = {name for _, name, _, _ in timed}
+    for interface, clock, names in SAMPLE:
+        for name in names:
+            if name not in timed_names:
+                print(f"FAIL: liberty: sampled port {name} is not among the timed ports")
+                return 1
+    sample_names = {name for _, _, names in SAMPLE for name in names}
+    print(f"Block {source / 'final.odb'} with the SPEF of each corner")
+    print(f"Timing {len(timed)} ports of {len(INTERFACES)} interface groups at {', '.join(corners)}, "
+          f"tolerance {arguments.tolerance_ps:.1f} ps, {arguments.hold_tolerance_ps:.1f} ps towards hold")
 
     # Measure the block and the model at each corner
     # Every session runs on one thread, and at most --jobs of them at once.
-    environment = dict(os.environ, PROJECT_ROOT=str(ROOT), BUILD_DIR=str(Path(arguments.build).resolve()),
-                       VIEWS_PORTS=" ".join(f"{name} {clock}" for _, name, clock, _ in sample))
+    environment = dict(os.environ, PROJECT_ROOT=str(ROOT), VIEWS_SOURCE=str(source),
+                       VIEWS_PORTS=" ".join(f"{name} {clock}" for _, name, clock, _ in timed))
     sessions = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         for corner in corners:
@@ -222,7 +255,9 @@ def main():
 
     # Compare figure by figure
     tolerance = arguments.tolerance_ps
+    hold_tolerance = arguments.hold_tolerance_ps
     largest = (0.0, "")
+    closest_hold = (None, "")
     compared = 0
     for corner in corners:
         block = results[(corner, "block")]
@@ -232,10 +267,13 @@ def main():
         block_figures, _ = block
         model_figures, model_arcs = model
         print()
-        print(f"Corner {corner}: model {models[corner]}")
+        print(f"Corner {corner}: model {models[corner]}, sampled ports")
         print(f"{'Interface':<12} {'Port':<15} {'Check':<20} {'Edge':<5} {'Block ns':>9} {'Model ns':>9} "
               f"{'Diff ps':>8}  Model is")
-        for interface, name, clock, direction in sample:
+        corner_largest = (0.0, "")
+        corner_hold = (None, "")
+        for interface, name, clock, direction in timed:
+            shown = name in sample_names
             role_kinds = INPUT_KINDS if direction == "input" else OUTPUT_KINDS
             roles = INPUT_KINDS if direction == "input" else ("output",)
             for role in roles:
@@ -265,21 +303,42 @@ def main():
                         verdict = "pessimistic"
                     else:
                         verdict = "optimistic"
-                    print(f"{interface:<12} {name:<15} {KIND_TITLES[kind]:<20} {edge:<5} {block_value:>9.4f} "
-                          f"{model_value:>9.4f} {difference:>8.1f}  {verdict}")
-                    if abs(difference) > abs(largest[0]):
-                        largest = (difference, f"{name} {title} at {corner}")
+                    if shown:
+                        print(f"{interface:<12} {name:<15} {KIND_TITLES[kind]:<20} {edge:<5} {block_value:>9.4f} "
+                              f"{model_value:>9.4f} {difference:>8.1f}  {verdict}")
+                    if abs(difference) > abs(corner_largest[0]):
+                        corner_largest = (difference, f"{name} {title}")
                     if abs(difference) > tolerance:
                         failures.add(corner, f"{name} {title} off by {difference:.1f} ps "
                                              f"(block {block_value:.4f} ns, model {model_value:.4f} ns)")
+
+                    # A hold requirement below the block's, or a minimum clock to output above it, lets the
+                    # chip pass a hold check that the block would miss.
+                    if kind in HOLD_SIGN:
+                        towards_hold = HOLD_SIGN[kind] * difference
+                        if corner_hold[0] is None or towards_hold > corner_hold[0]:
+                            corner_hold = (towards_hold, f"{name} {title}")
+                        if towards_hold > hold_tolerance:
+                            failures.add(corner, f"{name} {title} optimistic for hold by {towards_hold:.1f} ps "
+                                                 f"(block {block_value:.4f} ns, model {model_value:.4f} ns)")
+        if corner_hold[0] is None:
+            failures.add(corner, "no hold figure was compared")
+            continue
+        print(f"Corner {corner}: {len(timed)} ports, largest difference {corner_largest[0]:.1f} ps "
+              f"({corner_largest[1]}), most optimistic for hold {corner_hold[0]:+.1f} ps ({corner_hold[1]})")
+        if abs(corner_largest[0]) > abs(largest[0]):
+            largest = (corner_largest[0], f"{corner_largest[1]} at {corner}")
+        if closest_hold[0] is None or corner_hold[0] > closest_hold[0]:
+            closest_hold = (corner_hold[0], f"{corner_hold[1]} at {corner}")
 
     print()
     if failures.lines:
         for line in failures.lines:
             print(line)
         return 1
-    print(f"PASS: liberty: {compared} figures at {', '.join(corners)} within {tolerance:.0f} ps "
-          f"(largest {largest[0]:.1f} ps, {largest[1]})")
+    print(f"PASS: liberty: {compared} figures at {', '.join(corners)} within {tolerance:.1f} ps "
+          f"(largest {largest[0]:.1f} ps, {largest[1]}), none optimistic for hold by more than "
+          f"{hold_tolerance:.1f} ps (most {closest_hold[0]:+.1f} ps, {closest_hold[1]})")
     return 0
 
 

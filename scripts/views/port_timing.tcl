@@ -35,8 +35,8 @@ read_liberty [dict get $stdcell_libraries $corner]
 
 # Load the block with its parasitics, or the model in a one-cell wrapper
 if {$side eq "block"} {
-  set final_db $::env(BUILD_DIR)/final/final.odb
-  set spef_file $::env(BUILD_DIR)/final/[dict get $spef_names $corner]
+  set final_db $::env(VIEWS_SOURCE)/final.odb
+  set spef_file $::env(VIEWS_SOURCE)/[dict get $spef_names $corner]
   require_file [dict get $sram_libraries $corner]
   require_file $final_db
   require_file $spef_file

@@ -1,13 +1,13 @@
 # Timing model of the functional mode at one corner
 
 set project_root $::env(PROJECT_ROOT)
-set build_dir $::env(BUILD_DIR)
+set source_dir $::env(VIEWS_SOURCE)
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_name RM_IHPSG13_1P_256x32_c2_bm_bist
-set final_db $build_dir/final/final.odb
+set final_db $source_dir/final.odb
 set model_file $views_dir/mljet_dpd_$corner.lib
 set start [clock seconds]
 
@@ -24,9 +24,9 @@ set libraries [dict create \
   typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_name}_typ_1p20V_25C.lib] \
   fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_name}_fast_1p32V_m55C.lib]]
 set spef_files [dict create \
-  slow $build_dir/final/final_slow.spef \
-  typ $build_dir/final/final.spef \
-  fast $build_dir/final/final_fast.spef]
+  slow $source_dir/final_slow.spef \
+  typ $source_dir/final.spef \
+  fast $source_dir/final_fast.spef]
 if {![dict exists $libraries $corner]} {
   fail "unknown corner, expected one of [dict keys $libraries]"
 }
@@ -44,31 +44,80 @@ foreach library [dict get $libraries $corner] {
 read_db $final_db
 set ::clock_tree_built 1
 
-# Measure the input slews under func.sdc's drivers
-# This pass runs in a session of its own and prints one line a port.
-if {[info exists ::env(VIEWS_SLEW_PASS)]} {
+# Time the input port nets as the block and as the chip sees them
+# This pass runs in a session of its own, with func.sdc's drivers on the
+# extracted nets, and prints every wire arc from an input port twice: as
+# the block times it, and with the net lumped into the pin capacitance that
+# the model will carry, which is all the chip's own driver will see.
+if {[info exists ::env(VIEWS_PORT_PASS)]} {
   read_spef $spef_file
   read_sdc $project_root/flow/sdc/func.sdc
-  foreach port [all_inputs] {
-    set slews {}
-    foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
-      lappend slews [get_property $port $property]
+  unset_timing_derate
+  set scene [sta::cmd_scene]
+  proc port_wires {port} {
+    set wires {}
+    set edges [[lindex [[sta::get_port_pin $port] vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ne "wire"} continue
+      set load [$edge to_pin]
+      set delays [dict create]
+      foreach arc [$edge timing_arcs] {
+        set rf [$arc to_edge_name]
+        set values [$edge arc_delays $arc]
+        dict set delays $rf [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+          [get_property $load slew_min_$rf] [get_property $load slew_max_$rf]]
+      }
+      lappend wires $load $delays
     }
-    puts "SLEW [get_full_name $port] $slews"
+    $edges finish
+    return $wires
+  }
+  sta::find_delays
+  set block_wires [dict create]
+  foreach port [all_inputs] {
+    dict set block_wires [get_full_name $port] [port_wires $port]
+  }
+
+  # Lump every input port net into its capacitance
+  foreach port [all_inputs] {
+    set net [[[sta::get_port_pin $port] term] net]
+    if {$net eq "NULL"} continue
+    set capacitance [sta::capacitance_sta_ui [$net capacitance $scene max]]
+    sta::set_pi_model $port $capacitance 0 0
+    foreach {load delays} [port_wires $port] {
+      sta::set_elmore $port $load 0
+    }
+  }
+  sta::delays_invalid
+  sta::find_delays
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set lumped_wires [port_wires $port]
+    foreach {load delays} [dict get $block_wires $name] {
+      set lumped [dict get $lumped_wires $load]
+      foreach rf {rise fall} {
+        lassign [dict get $delays $rf] block_min block_max slew_min slew_max
+        lassign [dict get $lumped $rf] lumped_min lumped_max
+        puts [format "WIRE %s %s %s %.6f %.6f %.6f %.6f %.6f %.6f" $name [get_full_name $load] $rf \
+          [expr {$block_min * 1e9}] [expr {$block_max * 1e9}] [expr {$lumped_min * 1e9}] \
+          [expr {$lumped_max * 1e9}] $slew_min $slew_max]
+      }
+    }
   }
   exit 0
 }
-if {[catch {exec env VIEWS_SLEW_PASS=1 openroad -no_init -no_splash -exit \
+if {[catch {exec env VIEWS_PORT_PASS=1 openroad -no_init -no_splash -exit \
     -threads [thread_count] [info script] 2>@1} output]} {
-  fail "the slew pass failed: $output"
+  fail "the port net pass failed: $output"
 }
-set slews [dict create]
-foreach {line port rise_max fall_max rise_min fall_min} [regexp -all -inline -line \
-    {^SLEW (\S+) (\S+) (\S+) (\S+) (\S+)$} $output] {
-  dict set slews $port [list $rise_max $fall_max $rise_min $fall_min]
+set wires [dict create]
+foreach {line port load rf block_min block_max lumped_min lumped_max slew_min slew_max} [regexp -all -inline -line \
+    {^WIRE (\S+) (\S+) (rise|fall) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $output] {
+  dict set wires $port $load $rf [list $block_min $block_max $lumped_min $lumped_max $slew_min $slew_max]
 }
-if {[dict size $slews] != [llength [all_inputs]]} {
-  fail "the slew pass gave [dict size $slews] of [llength [all_inputs]] input slews"
+if {[dict size $wires] == 0} {
+  fail "the port net pass gave no wire of an input port"
 }
 
 # Read the functional constraints without the input drivers
@@ -76,9 +125,7 @@ if {[dict size $slews] != [llength [all_inputs]]} {
 # the clock ports included, would go into every arc a second time, since the
 # chip times its own driver against the model's pin capacitance. OpenSTA
 # cannot unset a driving cell, so the command is skipped while func.sdc is
-# read, and each input gets the slew that the driver gave it instead. The
-# model's arcs are scalars in the input slew, and the clock ports' slew alone
-# moved every arc by about 40 ps at typ.
+# read.
 rename ::set_driving_cell ::sdc_set_driving_cell
 proc ::set_driving_cell {args} {
   incr ::skipped_drivers
@@ -91,17 +138,7 @@ if {$::skipped_drivers == 0} {
   fail "func.sdc set no driving cell to skip"
 }
 puts "Skipped $::skipped_drivers set_driving_cell commands of func.sdc"
-dict for {port values} $slews {
-  lassign $values rise_max fall_max rise_min fall_min
-  set object [get_ports $port]
-  set_input_transition -rise -max $rise_max $object
-  set_input_transition -fall -max $fall_max $object
-  set_input_transition -rise -min $rise_min $object
-  set_input_transition -fall -min $fall_min $object
-}
 foreach clock {clk_core clk_reg} {
-  lassign [dict get $slews $clock] rise_max fall_max
-  puts [format "Input slew of %s: %.3f ns rise, %.3f ns fall" $clock $rise_max $fall_max]
   if {![get_property [get_clocks $clock] is_propagated]} {
     fail "$clock is not propagated"
   }
@@ -116,6 +153,52 @@ foreach clock {clk_core clk_reg} {
 # before the SPEF is read.
 set_load 0.0 [all_outputs]
 read_spef $spef_file
+
+# Start every arc at the input port net's loads
+# Each wire from an input port gets the block's own delay under the driver,
+# less the delay that the chip's driver takes to charge the model's pin, and
+# each load gets the block's slew. An input transition at the port instead
+# timed the extracted net from an ideal edge, which the chip's driver had
+# already charged, and made every clk_core arc 11 to 12 ps late, so the
+# clock-to-output tables were optimistic for hold.
+set annotated 0
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  set edges [[lindex [[sta::get_port_pin $port] vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] ne "wire"} continue
+    set load [$edge to_pin]
+    set load_name [get_full_name $load]
+    if {![dict exists $wires $name $load_name]} {
+      fail "the port net pass gave no wire from $name to $load_name"
+    }
+    foreach rf {rise fall} {
+      lassign [dict get $wires $name $load_name $rf] block_min block_max lumped_min lumped_max slew_min slew_max
+      set_assigned_delay -net -$rf -min -from $port -to $load [expr {$block_min - $lumped_min}]
+      set_assigned_delay -net -$rf -max -from $port -to $load [expr {$block_max - $lumped_max}]
+      set_assigned_transition -$rf -min $slew_min $load
+      set_assigned_transition -$rf -max $slew_max $load
+    }
+    incr annotated
+  }
+  $edges finish
+}
+set expected 0
+dict for {port loads} $wires {
+  incr expected [dict size $loads]
+}
+if {$annotated != $expected} {
+  fail "annotated $annotated input port wires, the port net pass gave $expected"
+}
+foreach clock {clk_core clk_reg} {
+  dict for {load_name values} [dict get $wires $clock] {
+    lassign [dict get $values rise] block_min block_max lumped_min lumped_max
+    puts [format "Clock port %s to %s: %.4f ns in the block, %.4f ns from the model pin" \
+      $clock $load_name $block_max [expr {$block_max - $lumped_max}]]
+  }
+}
+puts "Annotated $annotated input port wires"
 
 # Write the model
 # The raw model goes to a file of its own, so that a stop half way leaves no

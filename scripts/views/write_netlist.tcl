@@ -1,9 +1,9 @@
 # Netlists of the final database
 
-set build_dir $::env(BUILD_DIR)
+set source_dir $::env(VIEWS_SOURCE)
 set views_dir $::env(VIEWS_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set final_db $build_dir/final/final.odb
+set final_db $source_dir/final.odb
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set start [clock seconds]
 

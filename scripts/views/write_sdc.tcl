@@ -1,13 +1,13 @@
 # Boundary constraints of one mode
 
 set project_root $::env(PROJECT_ROOT)
-set build_dir $::env(BUILD_DIR)
+set source_dir $::env(VIEWS_SOURCE)
 set views_dir $::env(VIEWS_DIR)
 set mode $::env(VIEWS_MODE)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_name RM_IHPSG13_1P_256x32_c2_bm_bist
-set final_db $build_dir/final/final.odb
+set final_db $source_dir/final.odb
 set sdc_file $views_dir/mljet_dpd_$mode.sdc
 set start [clock seconds]
 
@@ -25,9 +25,9 @@ set libraries [dict create \
   typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_name}_typ_1p20V_25C.lib] \
   fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_name}_fast_1p32V_m55C.lib]]
 set spef_files [dict create \
-  slow $build_dir/final/final_slow.spef \
-  typ $build_dir/final/final.spef \
-  fast $build_dir/final/final_fast.spef]
+  slow $source_dir/final_slow.spef \
+  typ $source_dir/final.spef \
+  fast $source_dir/final_fast.spef]
 foreach corner $corners {
   foreach input [list {*}[dict get $libraries $corner] [dict get $spef_files $corner]] {
     if {![file isfile $input]} {

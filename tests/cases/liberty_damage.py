@@ -77,6 +77,32 @@ def spoil_number(text, pin, timing_type):
     fail(f"no {timing_type} arc on {pin}")
 
 
+def raise_clock_to_output(text, clock, delay):
+    """Add delay to every clock-to-output table from the clock"""
+    table = re.compile(r'((?:cell_rise|cell_fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)("\))')
+    pieces = []
+    position = 0
+    raised = 0
+    while True:
+        found = text.find("timing()", position)
+        if found < 0:
+            break
+        close = group_end(text, found)
+        group = text[found:close]
+        if f'related_pin : "{clock}";' in group and "timing_type : rising_edge;" in group:
+            def shift(match):
+                values = ",".join(f"{float(value) + delay:.5f}" for value in match.group(2).split(","))
+                return match.group(1) + values + match.group(3)
+            group, count = table.subn(shift, group)
+            raised += count
+        pieces.append(text[position:found] + group)
+        position = close
+    pieces.append(text[position:])
+    if raised == 0:
+        fail(f"no clock-to-output table from {clock}")
+    return "".join(pieces), raised
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write damaged copies of a timing model")
     parser.add_argument("--model", required=True)
@@ -99,6 +125,12 @@ def main():
     damaged = shift_table(damaged, "dac_i[0]", "cell_fall")
     (out / "shifted_table.lib").write_text(damaged)
     print(f"Wrote {out / 'shifted_table.lib'}: dac_i[0] delay tables one load index off")
+
+    # Raise every clock-to-output table from clk_core by 15 ps
+    # A model that is late on the clock this way is optimistic for hold at every output it drives.
+    damaged, raised = raise_clock_to_output(text, "clk_core", 0.015)
+    (out / "late_clock_to_output.lib").write_text(damaged)
+    print(f"Wrote {out / 'late_clock_to_output.lib'}: {raised} clock-to-output tables from clk_core 15 ps late")
 
     # Spoil one hold figure of a sampled interpolator input
     damaged = spoil_number(text, "itp_in_valid", "hold_rising")
