@@ -29,6 +29,7 @@ include scripts/converter_pins.mk
 include flow/views_lef.mk
 include flow/views_timing.mk
 include eco/trunk_eco.mk
+include tb/bench.mk
 
 # Own checks of what the sign-off command does not measure
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-audit check-audit-bad \

@@ -63,6 +63,10 @@ module mljet_dpd_tb;
   // Clocks and resets
   real core_period_ns = 7.29;
   real reg_period_ns = 20.0;
+  real aligned_period_ns = 20.0;
+  real aligned_shift_ns = 0.0;
+  bit core_align_request = 1'b0;
+  bit core_aligned = 1'b0;
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
   logic rst_core_n = 1'b0;
@@ -273,6 +277,16 @@ module mljet_dpd_tb;
     forever begin
       #(core_period_ns / 2.0);
       clk_core = ~clk_core;
+
+      // Restart clk_core from a falling clk_reg edge for the aligned sweep
+      // Both generators then schedule their edges at the same instants, so with no
+      // shift the edges coincide exactly instead of drifting by rounding.
+      if (core_align_request && !core_aligned && !clk_core) begin
+        @(negedge clk_reg);
+        #(aligned_shift_ns);
+        core_period_ns = aligned_period_ns;
+        core_aligned = 1'b1;
+      end
     end
   end
 
@@ -3181,9 +3195,34 @@ module mljet_dpd_tb;
     reset_reg_sweep(targets, table_address(2, unused[2]));
     tap_reset_sweep();
     table_reset_sweep(indices, unused[3]);
+    if ($test$plusargs("aligned_clocks")) begin
+      aligned_reset_sweep(targets, table_address(2, unused[2]));
+    end
     stop_streams();
     itp_irregular = 0;
     ec_check_data = 1;
+  endtask
+
+  // Repeat the memory word sweep with clk_core at the clk_reg period and edges together
+  // The frozen RTL fails this sweep at cycle 7 of a capture word access, so it runs
+  // only with +aligned_clocks and is listed as a known miss.
+  task automatic aligned_reset_sweep(bit [11:0] targets[$], bit [11:0] read_address);
+    aligned_period_ns = reg_period_ns;
+    void'($value$plusargs("sweep_core_ns=%f", aligned_period_ns));
+    void'($value$plusargs("sweep_shift_ns=%f", aligned_shift_ns));
+
+    // Move clk_core onto the clk_reg edges
+    wait_reg(4);
+    core_align_request = 1'b1;
+    wait (core_aligned);
+    wait_core(4);
+    note($sformatf("clk_core now at %0.3f ns, its first edge %0.3f ns after one of clk_reg", core_period_ns,
+                   aligned_shift_ns));
+
+    // Shadow the capture words again, which the table sweep dropped
+    shadow_write(12'h800 + 12'd3, random_word());
+    shadow_write(12'hBFF, random_word());
+    reset_reg_sweep(targets, read_address);
   endtask
 
   // Reset the register port while a tap write waits behind the canceller's updates

@@ -1,0 +1,17 @@
+# Bench runs outside the sign-off command
+
+BENCH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BENCH_BUILD ?= $(BENCH_ROOT)/build/bench
+BENCH_RUN := $(BENCH_ROOT)/scripts/run_bench.sh $(BENCH_BUILD)
+
+.PHONY: bench-aligned-clocks bench-aligned-clocks-offset
+
+# Register port reset sweep with clk_core on the clk_reg edges
+# The frozen RTL fails this run, which stays listed as a known miss in the
+# testbench notes.
+bench-aligned-clocks:
+	$(BENCH_RUN) +test=reset_reg +aligned_clocks
+
+# Same sweep with the clk_core edges 1 ps after those of clk_reg
+bench-aligned-clocks-offset:
+	$(BENCH_RUN) +test=reset_reg +aligned_clocks +sweep_shift_ns=0.001
