@@ -58,27 +58,14 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set swire [odb::dbSWire_create $net ROUTED]
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set point [$path_shape cget -point]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            odb::dbSBox_create $swire [$shape getVia] [$point getX] [$point getY] NONE
-          } else {
-            odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-          }
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-            [$shape xMax] [$shape yMax] NONE
-        }
-        incr held_shapes
+    foreach shape [wire_shapes $wire] {
+      set rest [lassign $shape kind object]
+      if {$kind eq "via"} {
+        odb::dbSBox_create $swire $object {*}[lrange $rest 0 1] NONE
+      } else {
+        odb::dbSBox_create $swire $object {*}$rest NONE
       }
+      incr held_shapes
     }
     odb::dbWire_destroy $wire
   }

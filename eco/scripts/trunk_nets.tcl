@@ -86,11 +86,9 @@ proc decode_wire {net steps} {
   return $wire
 }
 
-# Wire length by layer in um, and the bounding box of the wiring
-proc wire_figures {wire} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set lengths [dict create]
-  set box {}
+# Shapes of a wire, as {via VIA x y x0 y0 x1 y1} or {wire LAYER x0 y0 x1 y1}
+proc wire_shapes {wire} {
+  set shapes {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -98,24 +96,42 @@ proc wire_figures {wire} {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
-      set x0 [$shape xMin]
-      set y0 [$shape yMin]
-      set x1 [$shape xMax]
-      set y1 [$shape yMax]
-      if {![llength $box]} {
-        set box [list $x0 $y0 $x1 $y1]
-      }
-      set box [list [expr {min([lindex $box 0], $x0)}] [expr {min([lindex $box 1], $y0)}] \
-        [expr {max([lindex $box 2], $x1)}] [expr {max([lindex $box 3], $y1)}]]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       if {[$shape isVia]} {
-        continue
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via [$point getX] [$point getY] {*}$box]
+      } else {
+        lappend shapes [list wire [$shape getTechLayer] {*}$box]
       }
-      set layer [[$shape getTechLayer] getName]
-      if {![dict exists $lengths $layer]} {
-        dict set lengths $layer 0.0
-      }
-      dict set lengths $layer [expr {[dict get $lengths $layer] + max($x1 - $x0, $y1 - $y0) / double($dbu)}]
     }
+  }
+  return $shapes
+}
+
+# Wire length by layer in um, and the bounding box of the wiring
+proc wire_figures {wire} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set lengths [dict create]
+  set box {}
+  foreach shape [wire_shapes $wire] {
+    lassign [lrange $shape end-3 end] x0 y0 x1 y1
+    if {![llength $box]} {
+      set box [list $x0 $y0 $x1 $y1]
+    }
+    set box [list [expr {min([lindex $box 0], $x0)}] [expr {min([lindex $box 1], $y0)}] \
+      [expr {max([lindex $box 2], $x1)}] [expr {max([lindex $box 3], $y1)}]]
+    if {[lindex $shape 0] eq "via"} {
+      continue
+    }
+    set layer [[lindex $shape 1] getName]
+    if {![dict exists $lengths $layer]} {
+      dict set lengths $layer 0.0
+    }
+    dict set lengths $layer [expr {[dict get $lengths $layer] + max($x1 - $x0, $y1 - $y0) / double($dbu)}]
   }
   return [list $lengths $box]
 }
