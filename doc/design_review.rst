@@ -73,9 +73,12 @@ the frozen RTL.
        acknowledge low.
      - ``reset_reg`` with ``+core_period_ns=15``, which sweeps the reset over
        every ``clk_reg`` cycle of a transfer. With the core's withdrawal guard
-       removed it fails. At 7.29 ns the hazard is not reached. The accept
-       guard on the core's acknowledge matters only with ``clk_core`` slower
-       than ``clk_reg``, which the interface excludes, so no run shows it
+       removed it fails. At 7.29 ns the hazard is not reached. With both
+       clocks at 20 ns and the ``clk_core`` edges on those of ``clk_reg``
+       (``make bench-aligned-clocks``) the design still returns a stale word,
+       because the core's acknowledge of the withdrawn access is still in the
+       first synchronizer stage at the next accept. With the edges 1 ps apart
+       the sweep passes. That clocking stays open (signoff/pending)
    * - DR-07
      - ``rst_reg_n`` asserts while the core registers the held address. The
        holding flip-flops clear at different times and the core writes to a mixed

@@ -8,21 +8,23 @@ next to it. The block runs from ``clk_core`` (7.29 ns) and, for its register
 port, from ``clk_reg`` (20 ns). It takes VDD and VSS at 1.2 V on TopMetal1
 straps, and you can route over it on TopMetal2 and on reserved Metal5 tracks.
 
-The figures in this guide come from flow run 17, which ``make signoff`` built
-at commit 4adf432 from an empty build folder. Some are from the flow and the
-project's own checks on its final database, and the rest from the sign-off run
-that the same command made on that database. The sign-off verdict is the last
-line of ``build/signoff/mljet_dpd.log``, which reads ``SIGNOFF PASS mljet_dpd:
-30 passed; not applicable: frozen, rebuilt, levels, faults``. The project's
-manufacturability audit on the final database of run 17 still counts 13 clock
-trunk segments off Metal4 and Metal5, 12 of them on Metal3 and one on Metal2.
-This guide does not state whether the block is released, because the README
-does.
+This guide describes release 1.1. The block and its hand-off views come from
+the ECO's final database in ``build/eco/final``, which ``make eco-final`` makes
+from the release 1.0 database that ``make flow-final`` rebuilds. The ECO is
+metal-only and reroutes nine clock trunk nets, so cells, pins and supply straps
+are those of release 1.0. The figures come from flow run 19, in which
+``make signoff`` built both databases from an empty build folder. Some are
+from the project's own checks on the ECO's database, and the rest from the
+sign-off run of the ECO configuration (``signoff/mljet_dpd_trunk_eco.toml``)
+on it, whose verdict is the last line of
+``build/signoff/mljet_dpd_trunk_eco.log``. The project's manufacturability
+audit passes on the release 1.1 database with 0 in every count. This guide does
+not state whether the block is released, because the README does.
 
 Outline
 -------
 
-In flow run 17 the die is the bounding box of the L, 1950.72 x 1500.66 µm,
+In release 1.1 the die is the bounding box of the L, 1950.72 x 1500.66 µm,
 with its origin at the lower-left corner. The notch is 975.36 x 748.44 µm and
 reaches from (975.36, 752.22) to the upper-right corner of the die. The
 abstract has no shape in the notch, so you may place and route there freely.
@@ -52,7 +54,7 @@ Every signal pin is 0.24 µm wide and reaches 1 µm into the block from its
 edge. Pins on vertical edges are on Metal3 and pins on horizontal edges on
 Metal4, on the notch edges as well. The abstract leaves a gap of the layer's
 minimum spacing around each pin, so a minimum-width wire can reach it. The
-positions below are the pin centres of flow run 17.
+positions below are the pin centres of flow run 19.
 
 ==============================  ============  =======  ======================
 Ports                           Edge          Layer    Position (µm)
@@ -68,7 +70,7 @@ Ports                           Edge          Layer    Position (µm)
 ``clk_core``, ``rst_core_n``    south         Metal4   x = 819.36 and 824.16
 ==============================  ============  =======  ======================
 
-In flow run 17 the pins of every bus follow their index along the edge. Each
+In release 1.1 the pins of every bus follow their index along the edge. Each
 data interface starts with its ``valid`` pin, followed by the ``i`` bits and
 then the ``q`` bits, each from bit 0 upward, counted from the lower end of a
 vertical edge and from the west end of a horizontal edge. On the south edge
@@ -87,7 +89,7 @@ The port budgets in ``flow/sdc/func.sdc`` count from the clock edge as it
 arrives at the block's registers, not from the clock pin. The constraints use
 the sign-off command's port budget procedure (``at_mean_arrival``), which
 takes as reference the flop whose clock arrival lies nearest the mean over
-all flops of that clock. In the sign-off run on flow run 17 the mean arrival
+all flops of that clock. In the sign-off run on flow run 19 the mean arrival
 behind each clock pin was:
 
 =========  ==========  =========  ==========
@@ -115,7 +117,7 @@ models among the hand-off views carry the same timing as arcs from the clock
 pins, so you need no offset when you time with them.
 
 The slack columns give the margin at the pins in the sign-off run on flow
-run 17, setup at the slow corner and hold at the fast corner. Setup slack is
+run 19, setup at the slow corner and hold at the fast corner. Setup slack is
 time that you may add to the budget. Hold slack is how much earlier an input
 may change, or how much hold your capturing flop may need beyond its own path.
 
@@ -128,11 +130,11 @@ Ports                                    Clock     Direction  Budget  Block's  S
 ``itp_in_*``                             clk_core  in         3.6     3.47     0.752        0.058
 ``itp_out_*``                            clk_core  out        3.6     3.47     2.263        0.193
 ``dac_*``                                clk_core  out        2.6     4.47     3.818        0.142
-``obs_*``                                clk_core  in         2.6     4.47     1.925        0.155
+``obs_*``                                clk_core  in         2.6     4.47     1.914        0.146
 ``reg_we``, ``reg_addr``, ``reg_wdata``  clk_reg   in         10.0    9.78     8.485        0.128
 ``reg_ack``, ``reg_rdata``               clk_reg   out        10.0    9.78     9.084        0.138
 ``scan_in[6:0]``                         clk_core  in         2.0     5.07     3.602        0.062
-``scan_out[6:0]``                        clk_core  out        2.0     5.07     3.742        0.227
+``scan_out[6:0]``                        clk_core  out        2.0     5.07     3.742        0.226
 ``scan_in[7]``                           clk_reg   in         2.0     17.78    17.260       0.072
 ``scan_out[7]``                          clk_reg   out        2.0     17.78    16.833       0.236
 =======================================  ========  =========  ======  =======  ===========  ==========
@@ -140,8 +142,8 @@ Ports                                    Clock     Direction  Budget  Block's  S
 ``reg_req``, ``rst_core_n`` and ``rst_reg_n`` are asynchronous and need no
 timing relation to either clock. Each passes a two-flop synchronizer, and the
 constraints only bound the delay from the pin to the first flop to one core
-period (7.29 ns), with no hold check. In the sign-off run on flow run 17 the
-worst slack on that bound was 6.269 ns for ``reg_req`` and 4.577 ns for the
+period (7.29 ns), with no hold check. In the sign-off run on flow run 19 the
+worst slack on that bound was 6.269 ns for ``reg_req`` and 4.576 ns for the
 resets, both at the slow corner. The register handshake itself is given in
 the Mljet-DPD interface (Register handshake). It needs ``clk_core`` to run at
 least as fast as ``clk_reg``.
@@ -151,7 +153,7 @@ Converter interface
 
 The DAC bus leaves 33 flops (sg13g2_sdfrbpq_1) through one sg13g2_buf_4 each,
 and the observation bus enters the block on the notch's south edge. Converter
-pin order gives the timing of the DAC bus of flow run 17 from the ``clk_core``
+pin order gives the timing of the DAC bus of flow run 19 from the ``clk_core``
 pin, with the 0.95 and 1.05 derates of the constraints and the driving cell on
 the clock input:
 
@@ -171,38 +173,44 @@ At the slow corner the DAC bus has settled 2.890 ns after a rising edge at the
 Clocks
 ------
 
-In flow run 17 ``clk_core`` drives 5,141 clock pins, the 5,133 core flops and
+In flow run 19 ``clk_core`` drives 5,141 clock pins, the 5,133 core flops and
 the eight SRAMs. Its targets are an insertion delay of at most 2.7 ns and a
 skew of at most 0.6 ns at every corner, because the converter interface
 samples the DAC bus on this clock. ``clk_reg`` drives the 85 flops of the
 register port's own side and stays local to the south edge. Clock nets are
 held to transitions of 0.22 ns, and the worst clock pin saw 47.6 ps at the
-typical corner in the sign-off run on flow run 17.
+typical corner in the sign-off run on flow run 19.
 
-The project's own clock check (``make check-clocks`` on the final database of
-flow run 17) measures the latest arrival of each clock at its register and
+The project's own clock check (``make check-clocks`` on the ECO's database of
+flow run 19) measures the latest arrival of each clock at its register and
 SRAM clock pins, and the skew as the spread of those late arrivals:
 
 =======  ====================  ===============  ====================  ===============
 Corner   clk_core insertion    clk_core skew    clk_reg insertion     clk_reg skew
          (ns)                  (ns)             (ns)                  (ns)
 =======  ====================  ===============  ====================  ===============
-slow     2.338                 0.317            0.568                 0.014
-typ      1.476                 0.199            0.366                 0.013
-fast     1.011                 0.162            0.249                 0.016
+slow     2.337                 0.311            0.568                 0.014
+typ      1.480                 0.203            0.366                 0.013
+fast     1.013                 0.164            0.249                 0.016
 =======  ====================  ===============  ====================  ===============
 
 The sign-off run on the same database reports a ``clk_core`` latency of
-2.131 ns (the mean arrival at the slow corner) and a skew of 0.290 ns by its
+2.131 ns (the mean arrival at the slow corner) and a skew of 0.289 ns by its
 own measure. At each of the 178 registers at the ports of ``clk_core`` the
 clock arrives within 0.189 ns of the mean at the slow corner, 0.119 ns at
-typical and 0.071 ns at fast.
+typical and 0.073 ns at fast.
+
+Do not run ``clk_core`` at the ``clk_reg`` period with its edges on those of
+``clk_reg``, although the interface allows that clocking. With it, a register
+read that follows a register-port reset in the middle of a transfer can return
+a stale word from the frozen RTL (Mljet-DPD testbench, Known failing run).
+Clocks from independent sources, or ``clk_core`` at its 7.29 ns, are fine.
 
 Power
 -----
 
 The block's supply pins are its TopMetal1 straps, which run from south to
-north. The straps below are those of flow run 17. VDD and VSS straps
+north. The straps below are those of flow run 19. VDD and VSS straps
 alternate 37.8 µm apart.
 
 =====  ======  =========================  ==========  ==========
@@ -229,14 +237,14 @@ feed the straps at least at those points. Feeding through TopVia2 elsewhere
 along a strap is possible, because each strap is a pin over its full length,
 but it was not analysed.
 
-The sign-off run on flow run 17 measured the static drop with ideal supplies
+The sign-off run on flow run 19 measured the static drop with ideal supplies
 at those points and the activity of the bench workload at the typical corner:
 
 =====  ====================  ============  ========================
 Net    Drop                  Limit         Worst point (x, y in µm)
 =====  ====================  ============  ========================
-VDD    0.55% (6.63 mV)       2% (24 mV)    (354.2, 959.7)
-VSS    0.56% (6.74 mV)       2% (24 mV)    (354.2, 956.6)
+VDD    0.55% (6.65 mV)       2% (24 mV)    (354.2, 959.7)
+VSS    0.56% (6.75 mV)       2% (24 mV)    (354.2, 956.6)
 =====  ====================  ============  ========================
 
 The workload draws 49.3 mW (about 41 mA on each rail). Its activity comes from
@@ -250,7 +258,7 @@ Metal5 tracks lie at a pitch of 0.42 µm from the die's lower edge. Above each
 Metal5 strap, count the tracks from the first one whose wire clears the strap
 by the wide spacing of 0.24 µm. Tracks 3, 6, 9 and so on, up to the next
 strap, are reserved for you across the whole width of the die. Below the
-lowest strap the count starts at the track on the die's edge. Flow run 17 has
+lowest strap the count starts at the track on the die's edge. Flow run 19 has
 1,143 reserved tracks from y = 0.84 to 1500.24 µm, 1.26 µm apart within each
 run between two straps. Above the VSS strap from y = 27.82 to 28.46 µm, for
 example, the first counted track is at 28.98 µm and the reserved tracks are at
@@ -318,9 +326,9 @@ Scan
 Every flop is a scan flop, stitched into eight chains by placement. No chain
 changes clock. The clock gates take ``scan_en`` as their test enable, and with
 ``scan_mode`` high the reset pins drive the internal resets directly. The
-chain lengths are those of the chain report of flow run 17, which
-``make check-scan`` found to match the final netlist. The same check shifted
-patterns through every chain of that netlist in simulation.
+chain lengths are those of the chain report of flow run 19, which
+``make check-scan`` found to match the netlist of the ECO's database. The same
+check shifted patterns through every chain of that netlist in simulation.
 
 =======  ========  =====  ===============  ================
 Chain    Clock     Flops  Input            Output
@@ -341,7 +349,7 @@ For shift, drive ``scan_mode`` and ``scan_en`` high and both clocks at 40 ns
 (25 MHz) from the tester, and hold both reset pins inactive. In
 ``flow/sdc/shift.sdc`` every data and scan port has a budget of 10 ns (minimum
 0 ns) against the mean arrival of its clock, which leaves the block 29.78 ns.
-The sign-off run on flow run 17 had at least 27.062 ns of setup slack at any
+The sign-off run on flow run 19 had at least 27.062 ns of setup slack at any
 port in shift at the slow corner, and 0.062 ns of hold slack on the scan inputs
 at the fast corner. Neither mode times the capture cycle (``scan_mode`` high and
 ``scan_en`` low) on its own. Its data paths are those of the functional mode,
@@ -350,13 +358,15 @@ timed at 7.29 ns.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views`` from the database in the
-folder ``VIEWS_SOURCE``, which is ``$(FLOW_BUILD)/final`` unless you set it,
-with ``FLOW_BUILD`` at ``build/flow``. The folder must hold ``final.odb``,
+``make signoff`` writes the views into ``build/views`` from the ECO's
+database, by setting ``VIEWS_SOURCE`` to ``build/eco/final``. Note that a plain
+``make views`` still reads ``$(FLOW_BUILD)/final``, the release 1.0 database
+(``FLOW_BUILD`` is ``build/flow``), so give it ``VIEWS_SOURCE=build/eco/final``
+when you rebuild the views of release 1.1. The folder must hold ``final.odb``,
 ``final.def``, ``final.gds`` and the extracted parasitics ``final.spef``,
 ``final_slow.spef`` and ``final_fast.spef``, so you can write and check the
-views of another database (for example one after an ECO) without the flow's
-build folder. Set ``VIEWS_DIR`` as well to keep its views apart.
+views of any database without the flow's build folder. Set ``VIEWS_DIR`` as
+well to keep its views apart.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +417,7 @@ read with the fast corner.
 * Each constraint file stands alone, reads on the netlist view without a
   warning, propagates both clocks and budgets every data port.
 
-The sign-off run on flow run 17 treated the SRAMs as the kit's black boxes in
+The sign-off run on flow run 19 treated the SRAMs as the kit's black boxes in
 DRC and LVS, and it did not check density.
 
 Timing models
@@ -441,8 +451,10 @@ for hold at the converter, and the hold requirements of the ``obs`` inputs were
 up to 3.5 ps low.
 
 The table gives the minimum clock-to-output of ``dac_i[0]`` (rising output)
-and the spread of model less block over the 66 figures of the DAC bus. Both
-models were written from the release 1.0 final database of flow run 17.
+and the spread of model less block over the 66 figures of the DAC bus, with the
+block timed on the ECO's database of flow run 19. The 1.0 models are those
+written from the release 1.0 database, and the 1.1 models are written from the
+ECO's database.
 
 .. list-table::
    :header-rows: 1
@@ -451,31 +463,36 @@ models were written from the release 1.0 final database of flow run 17.
      - Block
      - 1.0 model
      - DAC bus, 1.0 model
-     - Model now
-     - DAC bus, model now
+     - 1.1 model
+     - DAC bus, 1.1 model
    * - slow
      - 2.7353 ns
      - 2.7476 ns
-     - +12.1 to +12.5 ps
-     - 2.7349 ns
+     - +12.1 to +12.4 ps
+     - 2.7350 ns
      - -0.6 to -0.2 ps
    * - typ
      - 1.7128 ns
      - 1.7239 ns
-     - +10.8 to +11.3 ps
+     - +10.8 to +11.2 ps
      - 1.7124 ns
      - -0.7 to -0.3 ps
    * - fast
-     - 1.1501 ns
+     - 1.1502 ns
      - 1.1610 ns
-     - +10.6 to +11.0 ps
+     - +10.5 to +11.0 ps
      - 1.1498 ns
-     - -0.6 to -0.3 ps
+     - -0.7 to -0.3 ps
 
-Over all 3,108 figures of the three corners, the models now lie within 3.5 ps
+Over all 3,108 figures of the three corners, the 1.1 models lie within 3.5 ps
 of the block, the setup and hold requirements within 0.1 ps, and no figure is
 optimistic for hold by more than 0.2 ps. The largest
 difference is on the ``itp_out`` outputs at slow, whose clock-to-output is up
 to 3.5 ps below the block's because the model drives each output's own net as
-a lumped load. That side is safe for hold. The release 1.0 models fail the
-check by up to 14.5 ps at slow.
+a lumped load. That side is safe for hold.
+
+Against the release 1.1 block the 1.0 models fail the check by up to 25.5 ps at
+slow, on the setup requirement of ``obs_valid``. The ECO raised the setup
+requirements of the ``obs`` inputs by up to 12 ps, because their capture flops
+are clocked through ``clknet_1_0_1_u_capture/gated_clk_regs``, one of the
+rerouted nets. Use only the 1.1 models with this block.
