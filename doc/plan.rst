@@ -714,6 +714,13 @@ closed outside windows of 1.5 µm around the trunk pins, so each trunk climbs
 to Metal4 beside its pins. The other nets are then routed around the trunks,
 and the router may still move a trunk where they crowd it.
 
+The released database takes one more step, an ECO on a copy of the routed
+one. It reroutes only the trunk nets that the audit finds off Metal4 and
+Metal5, with every other net held exactly as routed and Metal2 and Metal3
+closed outside the windows around those nets' pins alone, so adjoining
+windows of other trunks cannot open a corridor. No cell changes. The ECO has
+its own sign-off configuration, whose frozen items and goals hold it to that.
+
 An audit of the routed database counts clock trunk segments off Metal4 and
 Metal5 or below double spacing, padded cells with an occupied neighbour site,
 any shape on a reserved track or on TopMetal2, and any shape within the

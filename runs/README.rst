@@ -202,6 +202,36 @@ the fix.
      - 0 router markers, 0 DRC markers
      - 774,600
      - `Closure from one clean rebuild <r13_closure.rst>`_
+   * - 18
+     - run 17's database, trunk ECO (commits fcdec05 to 3efe0ec)
+     - ``make eco-final`` on a copy of run 17's final database, own checks,
+       sign-off of the ECO configuration
+     - 0.121 at sign-off's slow corner
+     - 0.000
+     - 0.031
+     - 0
+     - 0 router markers, 0 DRC markers, audit 0
+     - 774,600
+     - `Trunk ECO on the release 1.0 database <r14_trunk_eco.rst>`_
+   * - 19
+     - as runs 17 and 18 (commit 10b0e2b)
+     - ``make signoff`` from an empty build folder: 1.0 database, trunk ECO,
+       own checks, views, sign-off of both configurations
+     - 0.121 at sign-off's slow corner (0.130 on the 1.0 database)
+     - 0.000
+     - 0.031
+     - 0
+     - 0 router markers, 0 DRC markers, audit 0
+     - 774,600
+     - `Trunk ECO on the release 1.0 database <r14_trunk_eco.rst>`_
+
+Runtimes of run 19 on eight threads, in one ``make signoff`` of 75 minutes:
+the flow to the 1.0 GDS as in run 17 (detailed route 17 minutes, the 1.0 ECO
+12 and 7), the trunk ECO about 3 minutes with its extraction, reports and GDS,
+then the own checks, views and reports beside the sign-off command on both
+configurations. Its 1.0 DEF is byte for byte run 17's, and its ECO wiring
+run 18's. A first start at commit 4cc7353 was stopped during placement to take
+the four-state check on the final netlist into the run.
 
 Runtimes of run 17 on eight threads, in one ``make signoff`` of 68 minutes:
 synthesis, scan and floorplan about 2 minutes, placement 3.9 minutes, scan

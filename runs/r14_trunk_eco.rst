@@ -9,10 +9,12 @@ the 1.0 database, and ``make eco-final`` (eco/trunk_eco.mk) works on a copy
 of it in ``build/eco``.
 
 Run 18 developed the ECO on run 17's database, in a clone whose build folder
-held that run's results, at commits fcdec05 to 3efe0ec (eco/scripts
-unchanged from fcdec05). Run 19 is ``make signoff`` from an empty build folder,
-which rebuilt the 1.0 database and then the ECO in one run. The figures below
-are run 18's, and run 19 gave the same (see the last section).
+held that run's results, at commits fcdec05 to 3efe0ec. Commit 8e016b9 then
+gave the ECO scripts one shape reader, and their rerouted wiring stayed byte
+for byte the same on run 17's database. Run 19 is ``make signoff`` at commit
+10b0e2b from an empty build folder, which rebuilt the 1.0 database and then
+the ECO in one run. The figures below are run 18's, and run 19 gave the same
+(see the last section).
 
 Cause of each segment
 ---------------------
@@ -220,3 +222,19 @@ What was not done or not checked
 - The layers list of ``[frozen]`` names only the layers above Metal5. Metal1
   to Metal5 and their vias carry the new trunk wiring, and the other nets on
   them are held by ``nets_rerouted``.
+
+Run 19
+------
+
+``make signoff`` at commit 10b0e2b, from an empty build folder with an empty
+``HOME``, on eight threads, ran for 75 minutes and exited 0. Its release 1.0
+DEF is byte for byte run 17's, and its trunk wiring, cause table and wire
+table are byte for byte run 18's. The sign-off command gave ``SIGNOFF PASS
+mljet_dpd: 30 passed`` and ``SIGNOFF PASS mljet_dpd-trunk_eco: 31 passed``,
+with the record within its bounds and the figures above. The project's own
+checks passed on the ECO's database (audit 0 in every count, scan shift,
+four-state on the final netlist, utilization, clocks, reset trees, floorplan,
+cell count by unit), each with its planted faults rejected, and so did the
+views, their planted faults and the converter pin table. In the four-state
+run ``scan_out`` was unknown in 1160 samples, since chains 0 and 7 end on
+data flops without a reset. It is counted and not judged.
