@@ -62,7 +62,7 @@ a row says otherwise.
 
 ## Release 1.1
 
-Release 1.1 is the commit on main that adds this section. It is the release 1.0 design with a
+Release 1.1 is commit 8f2b68d on main. It is the release 1.0 design with a
 metal-only ECO of the clock trunks. The RTL, constraints and flow scripts
 are those of release 1.0, so `make flow-final` rebuilds the 1.0 database,
 and `make eco-final` (eco/trunk_eco.mk) reroutes nine clock trunk nets on a
