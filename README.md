@@ -68,6 +68,9 @@ are those of release 1.0, so `make flow-final` rebuilds the 1.0 database,
 and `make eco-final` (eco/trunk_eco.mk) reroutes nine clock trunk nets on a
 copy of it in `build/eco`. The ECO's database is the one released, and the
 views, the converter pin table and the project's own checks read it. The
+commits after 10b0e2b, at which run 19 ran, change only documents and
+records, so `make signoff` at the release commit rebuilds the same
+databases. The
 release run, `signoff run signoff/mljet_dpd_trunk_eco.toml --release` on
 run 19's ECO database, gave SIGNOFF PASS: 31 checks pass, and rebuilt, levels and faults have
 nothing to judge.
