@@ -23,15 +23,32 @@ if [ -z "${PDK_ROOT:-}" ]; then
   exit 1
 fi
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+design_file=${BENCH_DESIGN:-design.json}
+netlist=${BENCH_NETLIST:-}
 sources=$(cd "$root" && python3 -c '
-import json
-design = json.load(open("design.json"))
-print("\n".join(design["files"] + design["bench"]["files"]))')
-models=("$sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$root/tb/sg13g2_slgcp_1.sv")
-files=("${models[@]}")
+import json, sys
+design = json.load(open(sys.argv[1]))
+rtl = [] if sys.argv[2] else design["files"]
+print("\n".join(rtl + design["bench"]["files"]))' "$design_file" "$netlist")
+models=("$sram_dir/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+flags=(${BENCH_FLAGS:-})
+if [ -z "$netlist" ]; then
+  models+=("$root/tb/sg13g2_slgcp_1.sv")
+else
+  netlist=$(realpath -ms "$netlist")
+  flags+=(-DSYNC_DELAY_NETLIST)
+fi
+files=("${models[@]}" ${netlist:+"$netlist"})
 for name in $sources; do
   files+=("$root/$name")
+done
+
+# Add the files of own runs, such as probes, which no sign-off run compiles
+for name in ${BENCH_EXTRA:-}; do
+  case $name in
+    /*) files+=("$name") ;;
+    *) files+=("$root/$name") ;;
+  esac
 done
 for file in "${files[@]}"; do
   if [ ! -f "$file" ]; then
@@ -47,10 +64,34 @@ exec 9> "$build_dir/build.lock"
 flock 9
 echo "run_bench: building the bench in $build_dir (log build.log)"
 cd "$root"
+
+# Write the cell models of a gate netlist from Liberty, as the scan shift simulation does
+if [ -n "$netlist" ]; then
+  echo "run_bench: gate netlist $netlist, cell models in $build_dir/cells"
+  mkdir -p "$build_dir/cells"
+  if ! python3 - "$root/scripts" "$build_dir/cells" > "$build_dir/cells/models.out" 2>&1 <<'EOF'
+import importlib.machinery, importlib.util, os, sys
+scripts, work = sys.argv[1:3]
+sys.path.insert(0, scripts)
+loader = importlib.machinery.SourceFileLoader("scan_shift_sim", os.path.join(scripts, "scan_shift_sim"))
+module = importlib.util.module_from_spec(importlib.util.spec_from_loader(loader.name, loader))
+loader.exec_module(module)
+liberty = os.path.join(module.PLATFORM_DIR, "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
+module.require_files([liberty])
+module.write_cell_models(liberty, module.read_liberty(liberty), os.path.join(work, "cell_models.v"), work, 600)
+EOF
+  then
+    tail -n 20 "$build_dir/cells/models.out"
+    echo "run_bench: the cell models could not be written"
+    echo "BENCH FAIL bench not built"
+    exit 1
+  fi
+  files+=("$build_dir/cells/cell_models.v")
+fi
 if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$build_dir/obj" --cc --main --exe \
     --prefix Vbench --top-module mljet_dpd_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
-    --output-split-cfuncs 1000 -I"$root/tb" -I"$root/rtl" -I"$root" "${files[@]}" > "$build_dir/build.log" 2>&1 ||
+    --output-split-cfuncs 1000 -I"$root/tb" -I"$root/rtl" -I"$root" "${flags[@]}" "${files[@]}" > "$build_dir/build.log" 2>&1 ||
   ! make -s -C "$build_dir/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
     >> "$build_dir/build.log" 2>&1; then
   tail -n 30 "$build_dir/build.log"
@@ -86,6 +127,11 @@ fi
 if [ "$status" -ne 0 ] && [ "$verdict" = "BENCH PASS" ]; then
   echo "run_bench: the bench passed but exited with status $status"
   echo "BENCH FAIL exit status $status"
+  exit 1
+fi
+if printf '%s\n' "$@" | grep -q '^+sync_delay' && ! grep -q '^sync_delay: request' "$log"; then
+  echo "run_bench: +sync_delay was given, but no delay probe reported (add tb/sync_delay_probe.sv to BENCH_EXTRA)"
+  echo "BENCH FAIL sync_delay probe missing"
   exit 1
 fi
 echo "run_bench: $(grep -c '^ERROR' "$log" || true) errors in $log"

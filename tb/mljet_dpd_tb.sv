@@ -900,18 +900,39 @@ module mljet_dpd_tb;
   bit [31:0] access_data = '0;
   bit [31:0] access_result = '0;
 
+  // Requester that answers each change of reg_ack 1 ps later
+  // With +fast_requester the next request can rise one clk_reg cycle after
+  // reg_ack falls, the shortest turnaround that the handshake allows.
+  bit fast_requester = 1'b0;
+
+  // The bench's watchdog ends a run in which reg_ack never comes
+  task automatic reg_wait_level(logic level);
+    wait (reg_ack === level);
+    #0.001;
+  endtask
+
   initial begin
     bit timed_out;
+    fast_requester = $test$plusargs("fast_requester");
     forever begin
       wait (access_pending);
-      @(negedge clk_reg);
-      reg_raise(access_write, access_address, access_data);
-      @(negedge clk_reg);
-      reg_wait_ack(access_result, timed_out);
-      if (timed_out) begin
-        fail($sformatf("no reg_ack for %s of 0x%03h", access_write ? "write" : "read", access_address));
+      if (fast_requester) begin
+        #0.001;
+        reg_raise(access_write, access_address, access_data);
+        reg_wait_level(1'b1);
+        access_result = reg_rdata;
+        reg_req = 1'b0;
+        reg_wait_level(1'b0);
+      end else begin
+        @(negedge clk_reg);
+        reg_raise(access_write, access_address, access_data);
+        @(negedge clk_reg);
+        reg_wait_ack(access_result, timed_out);
+        if (timed_out) begin
+          fail($sformatf("no reg_ack for %s of 0x%03h", access_write ? "write" : "read", access_address));
+        end
+        reg_drop();
       end
-      reg_drop();
       access_count++;
       access_pending = 1'b0;
     end
