@@ -1,6 +1,7 @@
 # Mljet-DPD sign-off configuration
 
 include = ["signoff/mljet_dpd.limits.toml", "signoff/mljet_dpd.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"

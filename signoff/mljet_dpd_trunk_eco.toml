@@ -2,6 +2,7 @@
 
 name = "mljet_dpd-trunk_eco"
 include = ["signoff/mljet_dpd.limits.toml", "signoff/mljet_dpd.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
