@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/mljet_dpd.toml
 ECO_CONFIG := signoff/mljet_dpd_trunk_eco.toml
+REGPORT_CONFIG := signoff/mljet_dpd_regport_eco.toml
 
 .PHONY: all ci model-test cases-check bench mutants coverage early signoff clean
 
@@ -30,18 +31,21 @@ include flow/views_lef.mk
 include flow/views_timing.mk
 include eco/trunk_eco.mk
 include tb/bench.mk
+include eco/regport_eco.mk
+include eco/regport/bench.mk
 
 # Own checks of what the sign-off command does not measure
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-audit check-audit-bad \
   check-four-state check-four-state-bad check-utilization check-clocks unit-size unit-size-bad \
-  check-resets check-resets-bad
+  check-resets check-resets-bad regport-sweeps-rtl regport-sweeps-netlist regport-sweeps-frozen \
+  regport-mutants regport-mutants-bad
 
-# The released database is the ECO's
-RELEASE_DB := $(ECO_BUILD)/final/final.odb
-RELEASE_STEM := $(ECO_BUILD)/final/final
-RELEASE_CHECKS := SCAN_DB=$(RELEASE_DB) AUDIT_DB=$(RELEASE_DB) CLOCK_DB=$(RELEASE_DB) \
+# The released database is the register port ECO's
+RELEASE_DB := $(REGPORT_BUILD)/final/final.odb
+RELEASE_STEM := $(REGPORT_BUILD)/final/final
+RELEASE_CHECKS := SCAN_DB=$(RELEASE_DB) SCAN_CHAIN_REPORT=$(REGPORT_BUILD)/scan_chains.txt AUDIT_DB=$(RELEASE_DB) CLOCK_DB=$(RELEASE_DB) \
   CLOCK_SPEF=$(RELEASE_STEM).spef RESET_DB=$(RELEASE_DB) RESET_SPEF_STEM=$(RELEASE_STEM) \
-  CONVERTER_DB=$(RELEASE_DB) CONVERTER_SPEF=$(RELEASE_STEM).spef VIEWS_SOURCE=$(ECO_BUILD)/final \
+  CONVERTER_DB=$(RELEASE_DB) CONVERTER_SPEF=$(RELEASE_STEM).spef VIEWS_SOURCE=$(REGPORT_BUILD)/final \
   FOUR_STATE_NETLIST=$(RELEASE_STEM).v
 
 # Hand-off views and their checks
@@ -51,7 +55,7 @@ check-views: check-views-lef check-views-lef-bad check-views-timing check-views-
   check-converter-pins check-converter-pins-bad
 
 # Placement picture by unit, classes of the worst paths and the ECO's records
-reports: unit-image path-classes path-classes-bad eco-causes eco-images check-clocks-release
+reports: unit-image path-classes path-classes-bad eco-causes eco-images check-clocks-release regport-images
 
 # Clock figures of the release 1.0 database, for comparison
 check-clocks-release:
@@ -59,15 +63,15 @@ check-clocks-release:
 	  CLOCK_DB=$(FLOW_BUILD)/final/final.odb CLOCK_SPEF=$(FLOW_BUILD)/final/final.spef
 
 # Rebuild every result from a clean checkout, then sign off
-# Both configurations run beside the project's own checks and the views,
-# which all read the ECO's database. Every part runs even when another fails,
+# The configurations of releases 1.0, 1.1 and 1.2 run beside the project's
+# own checks and the views, which all read the 1.2 database. Every part runs even when another fails,
 # and the target fails at the end if any part did.
-SIGNOFF_RUNS := mljet_dpd:$(CONFIG) mljet_dpd_trunk_eco:$(ECO_CONFIG)
-signoff: flow-final eco-final
+SIGNOFF_RUNS := mljet_dpd:$(CONFIG) mljet_dpd_trunk_eco:$(ECO_CONFIG) mljet_dpd_regport_eco:$(REGPORT_CONFIG)
+signoff: flow-final eco-final regport-final
 	@mkdir -p build/signoff; \
 	for entry in $(SIGNOFF_RUNS); do \
 	  name=$${entry%%:*}; config=$${entry#*:}; \
-	  (signoff run $$config -j 6 --out build/signoff/$$name > build/signoff/$$name.log 2>&1; \
+	  (signoff run $$config -j 4 --out build/signoff/$$name > build/signoff/$$name.log 2>&1; \
 	    echo $$? > build/signoff/$$name.status) & \
 	done; \
 	status=0; \
@@ -85,8 +89,10 @@ signoff: flow-final eco-final
 	exit $$status
 
 # Everything that CI runs on a landing
-ci: model-test
+ci: model-test regport-rtl
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run $(REGPORT_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_regport
+	$(MAKE) regport-mutants
 	$(MAKE) ci-flow
 
 clean:
