@@ -386,6 +386,7 @@ close $file
 set file [open $build_dir/scan_chains.txt w]
 set stitched 0
 foreach row $rows {
+  set row [split [string trim $row] " "]
   set names [lrange $row 3 end]
   set position [lsearch -exact $names [string map {\\ {}} [$chain_before getName]]]
   if {$position >= 0} {
@@ -393,7 +394,7 @@ foreach row $rows {
     note "Chain [lindex $row 0]: [llength $names] flops (was [lindex $row 2])"
     incr stitched
   }
-  puts $file [concat [lrange $row 0 1] [llength $names] $names]
+  puts $file [join [concat [lrange $row 0 1] [llength $names] $names] " "]
 }
 close $file
 if {$stitched != 1} {
