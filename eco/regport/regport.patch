@@ -48,12 +48,12 @@
 +  // The clk_reg reset withdraws the request, but the core sees that only
 +  // through its synchronizer and can still acknowledge the withdrawn access,
 +  // which would then complete the next transfer with a stale word. Both flops
-+  // clear with the clk_reg reset. withdrawal_seen sets at the edge at which the
-+  // core first sees the request low, where any acknowledge of the withdrawn
-+  // access falls and after which none can rise, and ack_enable follows one
-+  // cycle later, so the acknowledge is already low when the enable rises. The
-+  // clear reaches only these two flops, and they lead only to the clk_reg
-+  // synchronizer of the acknowledge.
++  // clear with the clk_reg reset. withdrawal_seen sets at the first edge after
++  // that reset at which the request synchronizer reads low. An acknowledge of
++  // the withdrawn access has fallen by then or falls at that edge, and none can
++  // rise after it. ack_enable follows one cycle later, so the acknowledge is
++  // low when the enable rises. The clear reaches only these two flops, and they
++  // lead only to the clk_reg synchronizer of the acknowledge.
 +  always_ff @(posedge clk or negedge reg_rst_n) begin
 +    if (!reg_rst_n) begin
 +      withdrawal_seen <= 1'b0;
