@@ -5,7 +5,14 @@ Each finding below is a failing case worked through the plan. The table keeps
 every finding, the change made to the plan or the design, and the bench run or
 flow run that shows the fix. Bench runs are named by their ``+test=`` value.
 DR-01 to DR-15 were found before the RTL was written, DR-16 to DR-19 against
-the frozen RTL.
+the frozen RTL, and DR-20 to DR-24 in the two reviews of the register port
+change of release 1.2, each of which saw only the specification, the
+interface document and the patch. The second review also noted that the
+release of the new clear can leave ``withdrawal_seen`` metastable for a
+cycle, which is harmless because ``ack_enable`` takes 0 at that edge, and
+that the gated acknowledge into its synchronizer is glitch-free because the
+enable rises only while the acknowledge is low. Both are listed as crossings
+with their reasons in the release 1.2 configuration.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +85,8 @@ the frozen RTL.
        (``make bench-aligned-clocks``) the design still returns a stale word,
        because the core's acknowledge of the withdrawn access is still in the
        first synchronizer stage at the next accept. With the edges 1 ps apart
-       the sweep passes. That clocking stays open (signoff/pending)
+       the sweep passes. Releases 1.0 and 1.1 keep that miss, and release 1.2
+       closes it (DR-20)
    * - DR-07
      - ``rst_reg_n`` asserts while the core registers the held address. The
        holding flip-flops clear at different times and the core writes to a mixed
@@ -202,3 +210,62 @@ the frozen RTL.
        buffers are freed, ``STATUS.capture_dropped`` is set, and the sequencer
        arms again without a pass (specification, Capture and alignment).
      - ``capture``
+   * - DR-20
+     - Both clocks at 20 ns with their edges together. A write waits in the
+       core for its memory slot when ``rst_reg_n`` pulses. The core samples the
+       request flag high in the instant that the reset clears it, takes
+       ``mem_ack`` as not withdrawn one edge after the reset releases and
+       raises its acknowledge, which lands in the first stage of the
+       ``clk_reg`` synchronizer at the edge at which the port accepts the next
+       request (a read). That read completes with the write's answer.
+     - Serious
+     - Release 1.2: the acknowledge leaves the core through an enable that the
+       ``clk_reg`` reset clears and that sets again one ``clk_core`` cycle
+       after the core has seen the request low (specification, Register
+       port). Releases 1.0 and 1.1 keep the miss.
+     - ``make regport-sweeps-rtl`` and ``make regport-sweeps-netlist``
+       (aligned clocks, 1 ps apart, synchronizer delays at the functional and
+       at aligned clocks, the fast requester), ``make regport-sweeps-frozen``
+       (the frozen RTL still fails), runs record Register port ECO
+   * - DR-21
+     - First form of the change: the ``clk_reg`` reset cleared the core's
+       request synchronizer. Its fall then reached 49 core flops as an
+       asynchronous event. A ``clk_reg`` edge 0.5 ns before a ``clk_core`` edge
+       splits them: at the start edge some address flops load and some do
+       not, so an ``ALIGN`` write becomes a ``BULK_DELAY`` write; at the
+       acknowledge edge the state goes to idle while the acknowledge stays
+       high, and the port then refuses every request until ``rst_core_n``.
+     - Serious
+     - That form was dropped. The clear reaches only the two enable flops,
+       which feed each other and the acknowledge synchronizer alone.
+     - Second review, which found no failing case for the enable in about
+       1,900 runs of its own model (resets of either domain alone, together
+       and overlapping, ratios from 7.29/20 ns to 20/20 ns, edges aligned or
+       50 to 100 ps apart, synchronizers that resolve at random) and that
+       reproduced the stale word with the enable forced open; crossings
+       check of the release 1.2 configuration, where the clear is listed
+       into the two enable flops only
+   * - DR-22
+     - ``rst_core_n`` cuts the core's acknowledge after one or two
+       ``clk_core`` cycles, before any ``clk_reg`` edge samples it. The access
+       is performed again after the core leaves reset, although the interface
+       said it is not repeated.
+     - Minor
+     - Interface corrected (Resets): such a request is performed again and
+       then acknowledged. No design change.
+     - ``reset_core``
+   * - DR-23
+     - ``reg_req`` stays high through ``rst_reg_n``. The port accepts it again
+       when the reset ends, so the access runs twice, and a repeated
+       ``CAPTURE`` arm is left pending.
+     - Minor
+     - Interface states it (Resets). No design change.
+     - ``reset_reg``
+   * - DR-24
+     - The requester drops ``reg_req`` before ``reg_ack`` without a reset. The
+       accepted access is still performed, and its ``reg_ack`` answers the
+       requester's next request, which is never performed.
+     - Moderate
+     - Interface corrected (Register handshake): ``reg_req`` must not fall
+       before ``reg_ack``, except by ``rst_reg_n``. No design change.
+     - Not tested, since the bench never withdraws a request

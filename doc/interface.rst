@@ -165,10 +165,12 @@ Register handshake
 The register port uses a four-phase handshake on ``clk_reg``.
 
 1. You drive ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raise ``reg_req``.
-   They must stay stable while ``reg_req`` is high, and for two ``clk_reg``
-   cycles after it falls, because the port samples ``reg_req`` through a
-   two-flop synchronizer and may still accept a request that you withdraw
-   without an acknowledge.
+   They must stay stable while ``reg_req`` is high. Do not drop ``reg_req``
+   before ``reg_ack`` rises, because a request that the port has accepted is
+   performed, and its ``reg_ack`` would answer your next request. If you drop
+   it because of ``rst_reg_n``, keep the words stable for two more ``clk_reg``
+   cycles, because the port may accept the request before its internal reset
+   asserts.
 2. The block performs the access and raises ``reg_ack``. For a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. You drop ``reg_req``. ``reg_ack`` stays high until it sees ``reg_req`` low.
@@ -179,7 +181,8 @@ Counting the first ``clk_reg`` edge that samples ``reg_req`` high as edge 1,
 ``reg_ack`` rises at edge 7 for a control register and at edge 8 to 16 for a
 memory window. It falls at the third edge after ``reg_req`` falls. The
 handshake needs ``clk_core`` to run at least as fast as ``clk_reg``, which the
-functional mode ensures. Scan shift does not use it. An access to a memory window waits in
+functional mode ensures. The two clocks may have any phase, also edges
+together. Scan shift does not use it. An access to a memory window waits in
 addition for a free cycle of the memory, which is at most 12 ``clk_core``
 cycles.
 
@@ -425,7 +428,9 @@ register transfer. SRAM contents survive either reset.
 
 * Two to three ``clk_core`` edges after the pin falls, all ``clk_core`` logic
   is held in its reset state, and it leaves reset two to three edges after the
-  pin rises.
+  pin rises. The register port's acknowledge enable (release 1.2) is the
+  exception: only the ``clk_reg`` reset clears it, and it stays open through a
+  core reset.
 * The control registers return to their reset values. Taps, the reference line,
   the predistorter history and the sample count return to zero, the capture is
   abandoned and the buffers are free.
@@ -434,9 +439,11 @@ register transfer. SRAM contents survive either reset.
 * A register request that the core had not finished is held without
   ``reg_ack`` until the core leaves reset, and is then performed.
 * A request that the core had finished, but whose acknowledge had not yet
-  reached ``clk_reg``, completes with ``reg_ack`` and is not repeated. A control
-  write in that window is then undone by the reset, although it was
-  acknowledged.
+  reached ``clk_reg``, completes with ``reg_ack`` and is not repeated if a
+  ``clk_reg`` edge sampled the acknowledge. A control write in that window is
+  then undone by the reset, although it was acknowledged. If the reset cut the
+  acknowledge before any ``clk_reg`` edge sampled it, the request is performed
+  again after the core leaves reset and is then acknowledged.
 * The core starts no access for 15 cycles after it leaves reset.
 * An access that was acknowledged before the reset is not repeated.
 * The first input sample after reset ends may arrive in the first cycle after
@@ -445,9 +452,43 @@ register transfer. SRAM contents survive either reset.
 ``rst_reg_n`` alone:
 
 * ``reg_ack`` is low while the ``clk_reg`` logic is in reset.
-* An access in flight is either performed exactly as requested or not at all.
-  No other word changes.
-* After reset ends, a new request is accepted once the core has finished any
-  access that it had started. A request in the first ``clk_reg`` cycle after
-  reset ends is held until then and is performed normally.
+* An access in flight is either performed exactly as requested or not at all,
+  and it is never acknowledged. No other word changes. The table below gives
+  the outcome by the phase of the transfer at which the internal reset
+  asserts.
+* The core raises no acknowledge that reaches ``clk_reg`` for an access
+  withdrawn by the reset. The internal reset clears the core's acknowledge
+  enable, which sets again only one ``clk_core`` cycle after the core has seen
+  the request low. This holds at any phase of the two clocks and whichever way
+  a synchronizer resolves a change.
+* A request that is high when the reset ends is accepted once both
+  synchronizers have refilled, and is performed after any access that the core
+  had started, so its ``reg_ack`` can come later than the figures above by the
+  rest of that access. A request in the first ``clk_reg`` cycle after reset
+  ends is performed normally. If ``reg_req`` stays high through the reset, the
+  interrupted access is therefore performed again.
 * Core data paths, control registers and adaptation are unaffected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_reg_n`` asserts
+     - Outcome of the access
+   * - before the request is accepted
+     - Not performed
+   * - after the request flag rises, before the core takes the words
+     - Performed or not, as the core's request synchronizer resolves the fall
+   * - after the core takes the words of a control register access
+     - Performed (a write lands, a read changes nothing)
+   * - while the core waits for a memory slot or its memory access
+     - Performed when the slot comes
+   * - after the core's acknowledge, before ``reg_ack`` rises
+     - Performed
+   * - while ``reg_ack`` is high
+     - Performed; ``reg_ack`` falls with the reset
+
+Releases 1.0 and 1.1 differ in one case. They lack the acknowledge enable,
+and with ``clk_core`` at the ``clk_reg`` period and the edges together, the
+acknowledge of a withdrawn access can reach the next transfer, which then
+returns a stale word.
+

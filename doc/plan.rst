@@ -347,6 +347,19 @@ data into ``clk_reg`` flip-flops and raises ``reg_ack``, which stays high until
 ``reg_req`` falls. A unit behind a clock gate opens its gate for a register
 access.
 
+From release 1.2 the core's acknowledge reaches ``clk_reg`` through an
+enable. The internal ``clk_reg`` reset clears the enable and a flop that notes
+a withdrawn request, at once and without a synchronizer. The flop sets at the
+first ``clk_core`` edge at which the core's synchronized request is low, where
+an acknowledge of the withdrawn access falls and after which none can rise,
+and the enable follows one cycle later, while the acknowledge is low. The
+clear reaches only these two flops, which feed only each other and the
+acknowledge synchronizer that the same reset holds clear, so no core flop
+sees the asynchronous clear as data. Releases 1.0 and 1.1 lack the enable,
+and with both clocks at 20 ns and their edges together the acknowledge of a
+withdrawn access could complete the next transfer with a stale word. The
+change is an ECO on the release 1.1 database (``eco/regport/regport.patch``).
+
 Resets
 ------
 
@@ -720,6 +733,16 @@ Metal5, with every other net held exactly as routed and Metal2 and Metal3
 closed outside the windows around those nets' pins alone, so adjoining
 windows of other trunks cannot open a corridor. No cell changes. The ECO has
 its own sign-off configuration, whose frozen items and goals hold it to that.
+
+Release 1.2 adds a functional ECO on a copy of the release 1.1 database. The
+RTL change is a patch that ``make`` applies to a copy of the frozen RTL, and
+the patched copy is synthesized with the frozen flow settings. A script
+compares that netlist with the release synthesis by function, on random words
+at every register input, and the change that it finds (two scan flops, three gates and one rewired
+synchronizer input) is made by name in the database. The new cells go over
+fill beside the cells that they read and drive, the flops join a ``clk_core``
+leaf and a scan chain, no placed cell moves, and only the nets that the change
+touches are routed, with every other net held as in the trunk ECO.
 
 An audit of the routed database counts clock trunk segments off Metal4 and
 Metal5 or below double spacing, padded cells with an occupied neighbour site,
