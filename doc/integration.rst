@@ -8,23 +8,27 @@ next to it. The block runs from ``clk_core`` (7.29 ns) and, for its register
 port, from ``clk_reg`` (20 ns). It takes VDD and VSS at 1.2 V on TopMetal1
 straps, and you can route over it on TopMetal2 and on reserved Metal5 tracks.
 
-This guide describes release 1.1. The block and its hand-off views come from
-the ECO's final database in ``build/eco/final``, which ``make eco-final`` makes
-from the release 1.0 database that ``make flow-final`` rebuilds. The ECO is
-metal-only and reroutes nine clock trunk nets, so cells, pins and supply straps
-are those of release 1.0. The figures come from flow run 19, in which
-``make signoff`` built both databases from an empty build folder. Some are
-from the project's own checks on the ECO's database, and the rest from the
-sign-off run of the ECO configuration (``signoff/mljet_dpd_trunk_eco.toml``)
-on it, whose verdict is the last line of
-``build/signoff/mljet_dpd_trunk_eco.log``. The project's manufacturability
-audit passes on the release 1.1 database with 0 in every count. This guide does
-not state whether the block is released, because the README does.
+This guide describes release 1.2. The block and its hand-off views come from
+the register port ECO's final database in ``build/regport/final``, which
+``make regport-final`` makes from the release 1.1 database that
+``make eco-final`` makes from the release 1.0 database, which
+``make flow-final`` rebuilds. Release 1.1 rerouted nine clock trunk nets, and
+release 1.2 adds two flops and three gates inside the register port and
+routes the ten nets that they touch, so pins and supply straps are those of
+release 1.0. Flow run 21 built all three databases from an empty build
+folder in one ``make signoff``, and the figures below are its own, on the 1.2
+database, from the project's own checks and the sign-off run of the 1.2
+configuration (``signoff/mljet_dpd_regport_eco.toml``), whose verdict is the
+last line of ``build/signoff/mljet_dpd_regport_eco.log``, unless a figure
+names another run. The project's
+manufacturability audit passes on the release 1.2 database with 0 in every
+count. This guide does not state whether the block is released, because the
+README does.
 
 Outline
 -------
 
-In release 1.1 the die is the bounding box of the L, 1950.72 x 1500.66 µm,
+In release 1.2 the die is the bounding box of the L, 1950.72 x 1500.66 µm,
 with its origin at the lower-left corner. The notch is 975.36 x 748.44 µm and
 reaches from (975.36, 752.22) to the upper-right corner of the die. The
 abstract has no shape in the notch, so you may place and route there freely.
@@ -54,7 +58,8 @@ Every signal pin is 0.24 µm wide and reaches 1 µm into the block from its
 edge. Pins on vertical edges are on Metal3 and pins on horizontal edges on
 Metal4, on the notch edges as well. The abstract leaves a gap of the layer's
 minimum spacing around each pin, so a minimum-width wire can reach it. The
-positions below are the pin centres of flow run 19.
+positions below are the pin centres of flow run 21, which are those of
+releases 1.0 and 1.1.
 
 ==============================  ============  =======  ======================
 Ports                           Edge          Layer    Position (µm)
@@ -70,7 +75,7 @@ Ports                           Edge          Layer    Position (µm)
 ``clk_core``, ``rst_core_n``    south         Metal4   x = 819.36 and 824.16
 ==============================  ============  =======  ======================
 
-In release 1.1 the pins of every bus follow their index along the edge. Each
+In release 1.2 the pins of every bus follow their index along the edge. Each
 data interface starts with its ``valid`` pin, followed by the ``i`` bits and
 then the ``q`` bits, each from bit 0 upward, counted from the lower end of a
 vertical edge and from the west end of a horizontal edge. On the south edge
@@ -89,7 +94,7 @@ The port budgets in ``flow/sdc/func.sdc`` count from the clock edge as it
 arrives at the block's registers, not from the clock pin. The constraints use
 the sign-off command's port budget procedure (``at_mean_arrival``), which
 takes as reference the flop whose clock arrival lies nearest the mean over
-all flops of that clock. In the sign-off run on flow run 19 the mean arrival
+all flops of that clock. In the sign-off run on flow run 21 the mean arrival
 behind each clock pin was:
 
 =========  ==========  =========  ==========
@@ -116,8 +121,9 @@ output. A weaker driver or a larger load comes out of your share. The timing
 models among the hand-off views carry the same timing as arcs from the clock
 pins, so you need no offset when you time with them.
 
-The slack columns give the margin at the pins in the sign-off run on flow
-run 19, setup at the slow corner and hold at the fast corner. Setup slack is
+The slack columns give the margin at the pins in the sign-off run of the 1.2
+configuration on flow run 21 (``scripts/port_slack_table.py`` writes them from
+its timing), setup at the slow corner and hold at the fast corner. Setup slack is
 time that you may add to the budget. Hold slack is how much earlier an input
 may change, or how much hold your capturing flop may need beyond its own path.
 
@@ -131,8 +137,8 @@ Ports                                    Clock     Direction  Budget  Block's  S
 ``itp_out_*``                            clk_core  out        3.6     3.47     2.263        0.193
 ``dac_*``                                clk_core  out        2.6     4.47     3.818        0.142
 ``obs_*``                                clk_core  in         2.6     4.47     1.914        0.146
-``reg_we``, ``reg_addr``, ``reg_wdata``  clk_reg   in         10.0    9.78     8.485        0.128
-``reg_ack``, ``reg_rdata``               clk_reg   out        10.0    9.78     9.084        0.138
+``reg_we``, ``reg_addr``, ``reg_wdata``  clk_reg   in         10.0    9.78     8.488        0.128
+``reg_ack``, ``reg_rdata``               clk_reg   out        10.0    9.78     9.084        0.139
 ``scan_in[6:0]``                         clk_core  in         2.0     5.07     3.602        0.062
 ``scan_out[6:0]``                        clk_core  out        2.0     5.07     3.742        0.226
 ``scan_in[7]``                           clk_reg   in         2.0     17.78    17.260       0.072
@@ -142,7 +148,7 @@ Ports                                    Clock     Direction  Budget  Block's  S
 ``reg_req``, ``rst_core_n`` and ``rst_reg_n`` are asynchronous and need no
 timing relation to either clock. Each passes a two-flop synchronizer, and the
 constraints only bound the delay from the pin to the first flop to one core
-period (7.29 ns), with no hold check. In the sign-off run on flow run 19 the
+period (7.29 ns), with no hold check. In the sign-off run on flow run 21 the
 worst slack on that bound was 6.269 ns for ``reg_req`` and 4.576 ns for the
 resets, both at the slow corner. The register handshake itself is given in
 the Mljet-DPD interface (Register handshake). It needs ``clk_core`` to run at
@@ -153,7 +159,9 @@ Converter interface
 
 The DAC bus leaves 33 flops (sg13g2_sdfrbpq_1) through one sg13g2_buf_4 each,
 and the observation bus enters the block on the notch's south edge. Converter
-pin order gives the timing of the DAC bus of flow run 19 from the ``clk_core``
+pin order gives the timing of the DAC bus of flow run 19 (which
+``make check-converter-pins`` found unchanged on the 1.2 database of flow
+run 21) from the ``clk_core``
 pin, with the 0.95 and 1.05 derates of the constraints and the driving cell on
 the clock input:
 
@@ -173,24 +181,24 @@ At the slow corner the DAC bus has settled 2.890 ns after a rising edge at the
 Clocks
 ------
 
-In flow run 19 ``clk_core`` drives 5,141 clock pins, the 5,133 core flops and
+In flow run 21 ``clk_core`` drives 5,143 clock pins, the 5,135 core flops and
 the eight SRAMs. Its targets are an insertion delay of at most 2.7 ns and a
 skew of at most 0.6 ns at every corner, because the converter interface
 samples the DAC bus on this clock. ``clk_reg`` drives the 85 flops of the
 register port's own side and stays local to the south edge. Clock nets are
 held to transitions of 0.22 ns, and the worst clock pin saw 47.6 ps at the
-typical corner in the sign-off run on flow run 19.
+typical corner in the sign-off run on flow run 21.
 
-The project's own clock check (``make check-clocks`` on the ECO's database of
-flow run 19) measures the latest arrival of each clock at its register and
+The project's own clock check (``make check-clocks`` on the 1.2 database of
+flow run 21) measures the latest arrival of each clock at its register and
 SRAM clock pins, and the skew as the spread of those late arrivals:
 
 =======  ====================  ===============  ====================  ===============
 Corner   clk_core insertion    clk_core skew    clk_reg insertion     clk_reg skew
          (ns)                  (ns)             (ns)                  (ns)
 =======  ====================  ===============  ====================  ===============
-slow     2.337                 0.311            0.568                 0.014
-typ      1.480                 0.203            0.366                 0.013
+slow     2.337                 0.311            0.569                 0.015
+typ      1.480                 0.203            0.366                 0.014
 fast     1.013                 0.164            0.249                 0.016
 =======  ====================  ===============  ====================  ===============
 
@@ -200,17 +208,17 @@ own measure. At each of the 178 registers at the ports of ``clk_core`` the
 clock arrives within 0.189 ns of the mean at the slow corner, 0.119 ns at
 typical and 0.073 ns at fast.
 
-Do not run ``clk_core`` at the ``clk_reg`` period with its edges on those of
-``clk_reg``, although the interface allows that clocking. With it, a register
-read that follows a register-port reset in the middle of a transfer can return
-a stale word from the frozen RTL (Mljet-DPD testbench, Known failing run).
-Clocks from independent sources, or ``clk_core`` at its 7.29 ns, are fine.
+Release 1.2 takes both clocks at any ratio and phase that the interface
+allows, also ``clk_core`` at the ``clk_reg`` period with the edges together.
+Releases 1.0 and 1.1 do not: with that clocking a register read that follows a
+register-port reset in the middle of a transfer can return a stale word, so
+with those releases run ``clk_core`` from its own source or at its 7.29 ns.
 
 Power
 -----
 
 The block's supply pins are its TopMetal1 straps, which run from south to
-north. The straps below are those of flow run 19. VDD and VSS straps
+north. The straps below are those of flow run 21, which the ECOs left as they were. VDD and VSS straps
 alternate 37.8 µm apart.
 
 =====  ======  =========================  ==========  ==========
@@ -237,7 +245,7 @@ feed the straps at least at those points. Feeding through TopVia2 elsewhere
 along a strap is possible, because each strap is a pin over its full length,
 but it was not analysed.
 
-The sign-off run on flow run 19 measured the static drop with ideal supplies
+The sign-off run on flow run 21 measured the static drop with ideal supplies
 at those points and the activity of the bench workload at the typical corner:
 
 =====  ====================  ============  ========================
@@ -258,7 +266,7 @@ Metal5 tracks lie at a pitch of 0.42 µm from the die's lower edge. Above each
 Metal5 strap, count the tracks from the first one whose wire clears the strap
 by the wide spacing of 0.24 µm. Tracks 3, 6, 9 and so on, up to the next
 strap, are reserved for you across the whole width of the die. Below the
-lowest strap the count starts at the track on the die's edge. Flow run 19 has
+lowest strap the count starts at the track on the die's edge. Flow run 21 has
 1,143 reserved tracks from y = 0.84 to 1500.24 µm, 1.26 µm apart within each
 run between two straps. Above the VSS strap from y = 27.82 to 28.46 µm, for
 example, the first counted track is at 28.98 µm and the reserved tracks are at
@@ -326,22 +334,23 @@ Scan
 Every flop is a scan flop, stitched into eight chains by placement. No chain
 changes clock. The clock gates take ``scan_en`` as their test enable, and with
 ``scan_mode`` high the reset pins drive the internal resets directly. The
-chain lengths are those of the chain report of flow run 19, which
-``make check-scan`` found to match the netlist of the ECO's database. The same
+chain lengths are those of the chain report of flow run 21, which the
+register port ECO updated for its two flops in chain 0, and which
+``make check-scan`` found to match the netlist of the 1.2 database. The same
 check shifted patterns through every chain of that netlist in simulation.
 
 =======  ========  =====  ===============  ================
 Chain    Clock     Flops  Input            Output
 =======  ========  =====  ===============  ================
-0, 1     clk_core  734    ``scan_in[0]``,  ``scan_out[0]``,
-                          ``scan_in[1]``   ``scan_out[1]``
+0        clk_core  736    ``scan_in[0]``   ``scan_out[0]``
+1        clk_core  734    ``scan_in[1]``   ``scan_out[1]``
 2 to 6   clk_core  733    ``scan_in[2]``   ``scan_out[2]``
                           to               to
                           ``scan_in[6]``   ``scan_out[6]``
 7        clk_reg   85     ``scan_in[7]``   ``scan_out[7]``
 =======  ========  =====  ===============  ================
 
-The 5,218 flops take 734 shift cycles to load. In functional operation hold
+The 5,220 flops take 736 shift cycles to load. In functional operation hold
 ``scan_mode`` and ``scan_en`` at 0. Each ``scan_out`` then follows the last
 flop of its chain, which is a functional flop, and ``scan_in`` is ignored.
 
@@ -349,7 +358,7 @@ For shift, drive ``scan_mode`` and ``scan_en`` high and both clocks at 40 ns
 (25 MHz) from the tester, and hold both reset pins inactive. In
 ``flow/sdc/shift.sdc`` every data and scan port has a budget of 10 ns (minimum
 0 ns) against the mean arrival of its clock, which leaves the block 29.78 ns.
-The sign-off run on flow run 19 had at least 27.062 ns of setup slack at any
+The sign-off run on flow run 21 had at least 27.062 ns of setup slack at any
 port in shift at the slow corner, and 0.062 ns of hold slack on the scan inputs
 at the fast corner. Neither mode times the capture cycle (``scan_mode`` high and
 ``scan_en`` low) on its own. Its data paths are those of the functional mode,
@@ -358,11 +367,12 @@ timed at 7.29 ns.
 Hand-off views
 --------------
 
-``make signoff`` writes the views into ``build/views`` from the ECO's
-database, by setting ``VIEWS_SOURCE`` to ``build/eco/final``. Note that a plain
-``make views`` still reads ``$(FLOW_BUILD)/final``, the release 1.0 database
-(``FLOW_BUILD`` is ``build/flow``), so give it ``VIEWS_SOURCE=build/eco/final``
-when you rebuild the views of release 1.1. The folder must hold ``final.odb``,
+``make signoff`` writes the views into ``build/views`` from the 1.2
+database, by setting ``VIEWS_SOURCE`` to ``build/regport/final``. Note that a
+plain ``make views`` still reads ``$(FLOW_BUILD)/final``, the release 1.0
+database (``FLOW_BUILD`` is ``build/flow``), so give it
+``VIEWS_SOURCE=build/regport/final`` when you rebuild the views of release
+1.2. The folder must hold ``final.odb``,
 ``final.def``, ``final.gds`` and the extracted parasitics ``final.spef``,
 ``final_slow.spef`` and ``final_fast.spef``, so you can write and check the
 views of any database without the flow's build folder. Set ``VIEWS_DIR`` as
@@ -417,7 +427,7 @@ read with the fast corner.
 * Each constraint file stands alone, reads on the netlist view without a
   warning, propagates both clocks and budgets every data port.
 
-The sign-off run on flow run 19 treated the SRAMs as the kit's black boxes in
+The sign-off run on flow run 21 treated the SRAMs as the kit's black boxes in
 DRC and LVS, and it did not check density.
 
 Timing models
@@ -495,4 +505,7 @@ Against the release 1.1 block the 1.0 models fail the check by up to 25.5 ps at
 slow, on the setup requirement of ``obs_valid``. The ECO raised the setup
 requirements of the ``obs`` inputs by up to 12 ps, because their capture flops
 are clocked through ``clknet_1_0_1_u_capture/gated_clk_regs``, one of the
-rerouted nets. Use only the 1.1 models with this block.
+rerouted nets. Use only the models of the release that you integrate. The
+1.2 models are written from the 1.2 database in the same way, and in flow
+run 21 ``make check-views`` held them to the 1.2 block within 5 ps, with no
+figure optimistic for hold by more than 2 ps.

@@ -224,6 +224,43 @@ the fix.
      - 0 router markers, 0 DRC markers, audit 0
      - 774,600
      - `Trunk ECO on the release 1.0 database <r14_trunk_eco.rst>`_
+   * - 20
+     - run 19's databases, register port ECO (commits 7173447 to c0e1e38)
+     - ``make regport-final`` on a copy of run 19's 1.1 database, own checks,
+       views, sign-off of the 1.2 configuration; the first form of the fix
+       was dropped after review, and two routes of the final form left
+       markers before the third attempt routed clean
+     - 0.121 at sign-off's slow corner
+     - 0.000
+     - 0.031
+     - 0
+     - 0 router markers, 0 DRC markers, audit 0
+     - 774,750
+     - `Register port ECO on the release 1.1 database <r15_regport_eco.rst>`_
+   * - 21
+     - 1.0 and 1.1 as run 19, 1.2 as run 20 (commit c0e1e38)
+     - ``make signoff`` from an empty build folder: 1.0 database, trunk ECO,
+       register port ECO, own checks, views, sign-off of the three
+       configurations
+     - 0.121 at sign-off's slow corner (0.130 on the 1.0 database)
+     - 0.000
+     - 0.031
+     - 0
+     - 0 router markers, 0 DRC markers, audit 0
+     - 774,751
+     - `Register port ECO on the release 1.1 database <r15_regport_eco.rst>`_
+
+Runtimes of run 21 on eight threads, in one ``make signoff`` of 102
+minutes: the flow to the 1.0 GDS as in run 19 (detailed route 21 minutes, the 1.0 ECO
+14 and 8), the trunk ECO about 3 minutes, the register port ECO about 9
+minutes (synthesis of the patched copy, the derived change, three edit and
+route attempts of 1.5 to 2.5 minutes each, splice, extraction, report and
+GDS), then the own checks, views and reports beside the sign-off command on
+the three configurations, about 32 minutes. Its 1.0 and 1.1 DEFs are byte for
+byte run 19's, and its 1.2 DEF and derived change are run 20's. Two earlier
+starts were stopped: at commit 5d619b5 after placement, to reword a comment of
+the patch, and at c7d5cbb during synthesis, because the new configuration had
+no row in the sign-off record yet.
 
 Runtimes of run 19 on eight threads, in one ``make signoff`` of 75 minutes:
 the flow to the 1.0 GDS as in run 17 (detailed route 17 minutes, the 1.0 ECO
@@ -264,10 +301,15 @@ with propagated clocks, and from run 8 on the figures in the table are from
 extracted parasitics where so marked. The cell area of run 8 is taken from
 run 7, and routing added 139 antenna diodes to it.
 
-``layout.png`` is drawn by the ECO stage (flow/scripts/layout_image.tcl) from
-the final database of run 15, and ``signoff.csv`` was written by
-``signoff run signoff/mljet_dpd.toml --record`` on the same database. The
-sign-off command compares every later full run with it.
+``layout.png`` is drawn by the register port ECO's report stage
+(flow/scripts/layout_image.tcl) from the 1.2 database of run 21.
+``signoff.csv`` holds the figures of each configuration, written by
+``signoff run ... --record``: those of signoff/mljet_dpd.toml from run 17's
+final database, those of signoff/mljet_dpd_trunk_eco.toml from run 18's ECO
+database, and those of signoff/mljet_dpd_regport_eco.toml from run 20's 1.2
+database, by a run of the checks that give figures (design, bench, size,
+placement, routing, power, slack, exceptions, constrained, clocks). The
+sign-off command compares every later full run with them.
 
 The lane count was decided by two syntheses before run 6, recorded in
 `Canceller lane count <r00_lane_count.rst>`_. The first detailed route of
