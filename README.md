@@ -11,33 +11,35 @@ the LMS loops of both.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the released database of flow run 19, the clean rebuild that
-`make signoff` made at commit 10b0e2b from an empty build folder: the
-release 1.0 database, rebuilt by the flow, with the trunk ECO of release 1.1
-on a copy of it (runs record, Trunk ECO on the release 1.0 database).
+The picture is the released database of flow run 21, the clean rebuild that
+`make signoff` made at commit c0e1e38 from an empty build folder: the
+release 1.0 database, rebuilt by the flow, the trunk ECO of release 1.1 on a
+copy of it, and the register port ECO of release 1.2 on a copy of that (runs
+records, Trunk ECO on the release 1.0 database and Register port ECO on the
+release 1.1 database).
 
-Release 1.1 is signed off. The sign-off command passes on both
-configurations, the release 1.0 database and the ECO's, and the project's own
-checks pass on the ECO's database, the manufacturability audit at zero in
+Release 1.2 is signed off. The sign-off command passes on all three
+configurations, the databases of releases 1.0, 1.1 and 1.2, and the project's
+own checks pass on the 1.2 database, the manufacturability audit at zero in
 every count among them.
 
 ## Targets and results
 
-Every figure below comes from flow run 19: `make signoff` at commit 10b0e2b
-in a fresh clone with an empty build folder and an empty `HOME`, on eight
-threads, in one uninterrupted run of 75 minutes. It ran the flow from RTL to
-GDS, the trunk ECO, the project's own checks and the hand-off views with
-their checks on the ECO's database, and the sign-off command on both
-configurations. Both verdicts were SIGNOFF PASS (30 checks pass; rebuilt,
-levels and faults have nothing to judge, and frozen has nothing to judge in
-the 1.0 configuration). The figures are those of the ECO's database unless
-a row says otherwise.
+Every figure below comes from flow run 21: `make signoff` at commit
+c0e1e38 in a fresh clone with an empty build folder and an empty `HOME`,
+on eight threads, in one uninterrupted run of 102 minutes. It ran the
+flow from RTL to GDS, the trunk ECO, the register port ECO, the project's own
+checks and the hand-off views with their checks on the 1.2 database, and the
+sign-off command on the three configurations. All three verdicts were SIGNOFF
+PASS (31 checks pass on the 1.2 and 1.1 configurations, 30 on the 1.0 one; rebuilt, levels and faults have nothing to judge, and frozen has nothing to judge in the 1.0 configuration). The figures are those of the 1.2 database unless a row
+says otherwise.
 
-| Target | Limit | Measured in run 19 | Where |
+| Target | Limit | Measured in run 21 | Where |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on signoff/mljet_dpd_trunk_eco.toml and on signoff/mljet_dpd.toml | `make signoff` |
-| ECO, frozen and goals | no cell added, removed, resized or moved; at most the 9 named nets rerouted; logic, pins, outline, clock tree, base layers and the layers above Metal5 unchanged | 0 cells changed, 9 nets rerouted, 0 changes in every frozen item | `signoff` frozen, goals (ECO configuration) |
-| Clock period, `clk_core` | 7.29 ns | setup WNS +0.121 ns at slow, +1.78 ns at typical, +2.37 ns at fast (1.0 database: +0.130 ns at slow) | `signoff` slack |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on signoff/mljet_dpd_regport_eco.toml, signoff/mljet_dpd_trunk_eco.toml and signoff/mljet_dpd.toml | `make signoff` |
+| Register port ECO, frozen and goals | at most 5 cells added (2 flops, 3 gates), none removed, resized or moved, at most the 10 touched nets rerouted; pins, outline, placement, clock tree (but for the 2 new sinks) and the layers above Metal5 unchanged | 5 cells added, 0 removed, resized or moved, 10 nets rerouted; 0 changes in pins, outline, placement, clock tree and the layers above Metal5 | `signoff` frozen, goals (1.2 configuration) |
+| Register port reset sweeps | pass at aligned clocks, 1 ps apart, and with synchronizer delays at the functional and aligned clocks | all five sweeps pass on the patched RTL and on the 1.2 netlist; the frozen RTL still fails the two aligned ones | `make regport-sweeps-rtl`, `make regport-sweeps-netlist` |
+| Clock period, `clk_core` | 7.29 ns | setup WNS +0.121 ns at slow, +1.777 ns at typical, +2.375 ns at fast (1.0 database: +0.130 ns at slow) | `signoff` slack |
 | Hold | 0 ns slack | +0.031 ns at fast, +0.088 ns at typical, +0.155 ns at slow | `signoff` slack |
 | Scan shift mode | 40 ns | setup +27.06 ns at slow, hold +0.031 ns at fast | `signoff` slack |
 | Slew, capacitance, fanout | Liberty, and the SDC's 0.75 ns on data and 0.22 ns on clocks | no miss | `signoff` electrical |
@@ -46,66 +48,81 @@ a row says otherwise.
 | LVS against the database | match | match (SRAMs as black boxes) | `signoff` lvs |
 | Static IR drop per rail | 2% | 0.56% (6.75 mV) at 49.3 mW of workload power | `signoff` ir, power |
 | Die area | at most 2,927,400 µm² | 2,927,367 µm² (1950.72 x 1500.66 µm) | `signoff` goals |
-| Cells | 60,000 (twice the estimate) | 42,914 after synthesis, 50,804 placed without fill | `signoff` size |
-| Clock insertion delay, `clk_core` | 2.7 ns | 2.337 ns at slow, 1.480 ns at typical, 1.013 ns at fast (1.0: 2.338, 1.476, 1.011) | `make check-clocks`, `make check-clocks-release` |
-| Clock skew, `clk_core` | 0.6 ns | 0.311 ns at slow, 0.203 ns at typical, 0.164 ns at fast (1.0: 0.317, 0.199, 0.162) | `make check-clocks`, `make check-clocks-release` |
+| Cells | 60,000 (twice the estimate) | 42,977 after synthesis of the patched RTL (42,914 of the frozen), 50,809 placed without fill | `signoff` size |
+| Clock insertion delay, `clk_core` | 2.7 ns | 2.337 ns at slow, 1.480 ns at typical, 1.013 ns at fast, as in 1.1 | `make check-clocks` |
+| Clock skew, `clk_core` | 0.6 ns | 0.311 ns at slow, 0.203 ns at typical, 0.164 ns at fast, as in 1.1 | `make check-clocks` |
 | Utilization of the L-shaped core | 51% at the start | 50.9% at floorplan, 53.5% placed, 55.1% final | `make check-utilization` |
-| Manufacturability audit | 0 in each count | 0 in each count: trunks off Metal4 and Metal5 (13 on the 1.0 database), trunks below double spacing, padded neighbours, shapes on or beside reserved tracks, TopMetal2 | `make check-audit` |
-| Scan shift through all eight chains | every chain | 7 chains of 733 or 734 flops and one of 85 shift through | `make check-scan` |
+| Manufacturability audit | 0 in each count | 0 in each count: trunks off Metal4 and Metal5, trunks below double spacing, padded neighbours, shapes on or beside reserved tracks, TopMetal2 | `make check-audit` |
+| Scan shift through all eight chains | every chain | one chain of 736 flops (with the 2 new ones), one of 734, five of 733 and one of 85 shift through | `make check-scan` |
 | Control outputs known after reset | no X | none unknown | `make check-four-state` |
-| Reset trees, recovery and removal | 0 ns slack | recovery +2.97 ns, removal +0.92 ns at slow; removal +0.24 ns at fast | `make check-resets` |
+| Reset trees, recovery and removal | 0 ns slack | recovery +2.967 ns, removal +0.727 ns at slow; removal +0.240 ns at fast | `make check-resets` |
 | Predistorter and channel sample intervals | 3 and 15 cycles | 3 and 15 | bench workload |
 | Predistorter and canceller latencies | 15 and 22 cycles | 11 and 1 | bench workload |
-| Coverage | 90% of lines and branches | 99.6% and 99.2% | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control (run 19; the sample differs between runs) | `signoff` mutants |
-| Hand-off views | built and read back | LEF, GDS, Liberty at three corners, netlists, SPEF, SDC of both modes, from the ECO's database; every timing figure of the models within 5 ps of the block and none optimistic for hold by more than 2 ps; each check rejects its planted faults | `make check-views` |
+| Coverage | 90% of lines and branches | 99.8% and 99.4% (patched RTL) | `signoff` coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control (run 21; the sample differs between runs), and 6 of 6 hand-placed mutants of the fix | `signoff` mutants, `make regport-mutants` |
+| Hand-off views | built and read back | LEF, GDS, Liberty at three corners, netlists, SPEF, SDC of both modes, from the 1.2 database; every timing figure of the models within 5 ps of the block and none optimistic for hold by more than 2 ps; each check rejects its planted faults | `make check-views` |
+
+## Release 1.2
+
+Release 1.2 is commit RELEASE12_COMMIT on main. It is the release 1.1 design
+with a functional ECO of the register port. The frozen RTL, constraints and
+flow scripts stay as they are, so `make flow-final` rebuilds the 1.0 database
+and `make eco-final` the 1.1 database. The RTL change is
+eco/regport/regport.patch, which make applies to a copy of the RTL, and
+`make regport-final` (eco/regport_eco.mk) builds the 1.2 database in
+`build/regport` on a copy of the 1.1 database. The 1.2 database is the one
+released, and the views, the converter pin table and the project's own checks
+read it. The commits after c0e1e38, at which run 21 ran, change only
+documents and records, so `make signoff` at the release commit rebuilds the
+same databases. The release run, `signoff run
+signoff/mljet_dpd_regport_eco.toml --release` on run 21's 1.2 database, gave
+SIGNOFF PASS: 31 checks pass, and rebuilt, levels and faults have nothing to
+judge. Its DRC left the kit's extra rules out, as the command does for a
+release of over 10,000 cells; run 21's sign-off run of the same database ran
+them with 0 markers.
+
+What changed from 1.1, and why:
+
+- With `clk_core` at the `clk_reg` period and the edges together, which the
+  interface allows, a register port reset during a transfer let the core
+  acknowledge the withdrawn access after the reset, and that acknowledge
+  completed the next transfer with a stale word. The core's acknowledge now
+  leaves through an enable that the `clk_reg` reset clears and that sets
+  again one `clk_core` cycle after the core has seen the request low, so the
+  acknowledge of a withdrawn access never leaves the core. Two reviews worked
+  the change (doc/design_review.rst, DR-20 to DR-24); the first rejected an
+  earlier form that let the asynchronous clear reach 49 core flops.
+- The change is made by script: the patched copy is synthesized with the
+  frozen settings, compared by function with the release synthesis, and the
+  difference (2 scan flops, 3 gates, 1 rewired synchronizer input) is placed
+  over fill beside the cells that it reads and drives, joined to a `clk_core`
+  leaf, the register port reset tree and scan chain 0, and routed alone
+  (runs record, Register port ECO on the release 1.1 database).
+- A third configuration, signoff/mljet_dpd_regport_eco.toml, signs off the
+  1.2 database with the patched RTL as its design and the resynthesized
+  netlist for equivalence, the new crossings with their reasons, a `[frozen]`
+  table from the 1.1 database and goals of five cells and ten nets.
+- The bench gained a synchronizer delay probe and a fast requester for runs
+  outside the sign-off command, and gate-netlist runs (tb/README.rst). The
+  reset sweeps pass on the patched RTL and the 1.2 netlist, six hand-placed
+  mutants of the fix are caught, and the interface document gives the port's
+  behaviour after a reset of either domain (doc/interface.rst, Resets).
+- At the functional clocking (7.29 ns against 20 ns) releases 1.0 and 1.1
+  do not reach the hazard, also with synchronizer captures one cycle late at
+  random and a withdrawn access waiting for its memory slot: the reset sweeps
+  pass with 12 seeds, and by the timing of the RTL the last stale
+  acknowledge falls about 11 ns before the acknowledge synchronizer first
+  samples. This rests on runs and reasoning, not a proof. The integration
+  notes no longer restrict the clocking for 1.2.
 
 ## Release 1.1
 
-Release 1.1 is commit 8f2b68d on main. It is the release 1.0 design with a
-metal-only ECO of the clock trunks. The RTL, constraints and flow scripts
-are those of release 1.0, so `make flow-final` rebuilds the 1.0 database,
-and `make eco-final` (eco/trunk_eco.mk) reroutes nine clock trunk nets on a
-copy of it in `build/eco`. The ECO's database is the one released, and the
-views, the converter pin table and the project's own checks read it. The
-commits after 10b0e2b, at which run 19 ran, change only documents and
-records, so `make signoff` at the release commit rebuilds the same
-databases. The
-release run, `signoff run signoff/mljet_dpd_trunk_eco.toml --release` on
-run 19's ECO database, gave SIGNOFF PASS: 31 checks pass, and rebuilt, levels and faults have
-nothing to judge.
-
-What changed from 1.0, and why:
-
-- The audit of the 1.0 database counted 13 clock trunk segments on Metal3
-  and Metal2. The ECO reads the released DEF, holds every other net as
-  special wiring, closes Metal2 and Metal3 outside 1.5 µm windows around the
-  pins of the nine nets, routes them alone, and splices their new wiring
-  into a copy of the released database. No cell moved or changed. The audit
-  now counts 0. The cause of each segment, and the figures before and after,
-  are in the runs record (Trunk ECO on the release 1.0 database).
-- A second configuration, signoff/mljet_dpd_trunk_eco.toml, signs off the
-  ECO's database. It includes the specification's limits unchanged and the
-  settings of both configurations (signoff/mljet_dpd.common.toml), with a
-  `[frozen]` table from the 1.0 database and goals of no cell change and at
-  most nine rerouted nets.
-- The timing models were 11 to 12 ps late on every `clk_core` arc, so the
-  minimum clock-to-output at the DAC bus was optimistic for hold. The view
-  session timed the extracted port nets from an ideal edge on top of the
-  driver that the chip adds at the model's pin. Each port wire now carries
-  the block's own delay less the lumped one, and the models agree with the
-  block within 0.7 ps at the DAC bus. The model check fails a model that is
-  optimistic for hold by more than 2 ps, with a planted case
-  (doc/integration.rst).
-- The bench times the sequencer's arm after a dropped software capture, which
-  catches a mutant that survived the mutant run of release 1.0. Five other
-  survivors of that run stay, with their reasons in tb/README.rst.
-- The project's own checks read the ECO's database. The four-state run uses
-  the final netlist instead of the synthesized one, and the floorplan check
-  leaves fill out of the utilization, so that it reads a routed database.
-- A probe of the register port found that the frozen RTL returns a stale word
-  at equal, aligned clocks (below). That run stays in the repository as a
-  known miss, `make bench-aligned-clocks`.
+Release 1.1 is commit 8f2b68d on main, with the databases of flow run 19
+(`make signoff` at commit 10b0e2b). It is the release 1.0 design with a
+metal-only ECO of the clock trunks, which cleared the 13 trunk segments that
+the audit counted on the 1.0 database. Its release run gave SIGNOFF PASS. It
+keeps the register port's stale word at equal, aligned clocks, which
+`make bench-aligned-clocks` shows on the frozen RTL.
 
 ## Release 1.0
 
@@ -117,52 +134,58 @@ clears.
 ## What is closed and what is open
 
 Closed: the specification and interface documents and the design review
-(DR-01 to DR-19), the full-size RTL with one canceller lane, frozen at commit
-23d5a87, the reference model, the bench (twelve runs, passing under the
-sign-off command), coverage and the mutant bars, the constraints of both
-modes with transition limits, the flow from RTL to GDS and the trunk ECO in
-one make target, and the hand-off views with their checks. Run 19 rebuilt
-everything from an empty build folder in one `make signoff`, and the
-sign-off command passed every check on both databases: timing in both modes
-at every corner, transitions, routing, DRC, LVS, drop, power, gate-level
-simulation, equivalence, the RTL match, crossings, the die area goal, the
-ECO's frozen items and goals, and the record. The project's own checks of
-the manufacturability audit, scan shift, four-state reset, utilization,
-clock insertion and skew, reset trees, cell count by unit, the floorplan and
-the views pass on the ECO's database, and each is seen to fail on planted
-faults.
-
-Open, in signoff/pending under a key of the project's own:
-
-- With `clk_core` at the `clk_reg` period of 20 ns and its edges on those of
-  `clk_reg`, which the interface allows, a register-port reset in a
-  transfer returns a stale word (`make bench-aligned-clocks` fails with 2
-  errors; with the edges 1 ps apart it passes). The accept guard of DR-06
-  does not cover that clocking. The RTL is frozen, so the fix waits for an
-  RTL change, and the integration notes ask the chip not to clock the block
-  so. The functional clocking (7.29 ns against 20 ns) is not affected.
+(DR-01 to DR-24), the full-size RTL with one canceller lane, frozen at commit
+23d5a87, with the register port change of release 1.2 as a patch, the
+reference model, the bench (twelve runs, passing under the sign-off command
+on the frozen and the patched RTL), coverage and the mutant bars, the
+constraints of both modes with transition limits, the flow from RTL to GDS,
+the trunk ECO and the register port ECO in one make target, and the hand-off
+views with their checks. Run 21 rebuilt everything from an empty build
+folder in one `make signoff`, and the sign-off command passed every check on
+all three databases: timing in both modes at every corner, transitions,
+routing, DRC, LVS, drop, power, gate-level simulation, equivalence, the RTL
+match, crossings, the die area goal, the ECOs' frozen items and goals, and
+the record. The project's own checks of the manufacturability audit, scan
+shift, four-state reset, utilization, clock insertion and skew, reset trees,
+cell count by unit, the floorplan, the register port reset sweeps on the
+patched RTL and the 1.2 netlist, the hand-placed mutants of the fix and the
+views pass on the 1.2 database, and each is seen to fail on planted faults.
+The register port miss of releases 1.0 and 1.1 (a stale word at equal,
+aligned clocks) is closed for 1.2; 1.0 and 1.1 keep it, and
+`make regport-sweeps-frozen` checks that the frozen RTL still shows it.
+Nothing stands in signoff/pending.
 
 Known weaknesses: the mutants that no run catches and the bench's blind
 spots (tb/README.rst). The mutant sample differs between runs of the
-sign-off command, so the mutant figure above is run 19's. The 1.0 ECO's
-second round sizes cells only (RSZ-0074), and it gives a driver over the
-transition limit the strongest cell of its kind instead of a buffer tree.
-The GDS carries NWell and pSD bridges in the empty sites beside padded
-cells, added after streaming. The trunk ECO makes some trunks longer where
-the double spacing finds no free Metal5 near their pins (the root delay
-chain's `delaynet_1_clk_core` went from a 19.5 µm Metal3 hop to 68 µm on
-Metal4 and Metal5), and it keeps its own copy of the 1.0 trunk pass's
-window closing. The sign-off command holds the trunks' double spacing to the
-LEF's single spacing only, so that rule rests on the project's audit. In
-the four-state run on the final netlist, `scan_out` is unknown after reset in
-functional mode (1160 samples), because chains 0 and 7 end on data flops
+sign-off command, so the mutant figure above is run 21's. The synchronizer
+delay probe and the fast requester reach inside the block or outside the
+sign-off bench's rules, so the runs that catch two of the hand-placed
+mutants (the condition that sets `withdrawal_seen`, and the accept guard on
+`ack_sync`) run outside the sign-off command, and the netlist runs ignore
+cell delays. The margin of the enable at the functional clocks and the
+reviews' models rest on simulation and reasoning, not a formal proof. The
+register port ECO's route holds every other net as special wiring, and on
+the development database the router missed a Metal2 spacing to such a net,
+which the ECO's own rule check around the change then caught; the stage
+retries with another tree net or scan position when its route leaves a
+marker (three attempts in runs 20 and 21). The 1.0 ECO's second round sizes cells only (RSZ-0074), and
+it gives a driver over the transition limit the strongest cell of its kind
+instead of a buffer tree. The GDS carries NWell and pSD bridges in the empty
+sites beside padded cells, added after streaming. The trunk ECO makes some
+trunks longer where the double spacing finds no free Metal5 near their pins
+(the root delay chain's `delaynet_1_clk_core` went from a 19.5 µm Metal3 hop
+to 68 µm on Metal4 and Metal5), and it keeps its own copy of the 1.0 trunk
+pass's window closing. The sign-off command holds the trunks' double spacing
+to the LEF's single spacing only, so that rule rests on the project's audit.
+In the four-state run on the final netlist, `scan_out` is unknown after reset
+in functional mode (1160 samples), because chains 0 and 7 end on data flops
 without a reset, so the check counts it apart and does not judge it. No mode
 times the scan capture cycle, and DRC did not check density.
 
 ## Hand-off views
 
 `make views` builds the views into `build/views/` from the database in
-`VIEWS_SOURCE`, which `make signoff` sets to the ECO's (`build/eco/final`),
+`VIEWS_SOURCE`, which `make signoff` sets to the 1.2 database (`build/regport/final`),
 and `make check-views` builds them and reads each one back. None is committed.
 
 | View | File | Checked by |
@@ -176,7 +199,7 @@ and `make check-views` builds them and reads each one back. None is committed.
 
 Each check is seen to fail on planted faults (`check-views-lef-bad`,
 `check-views-timing-bad`). The converter-edge pin order is in
-doc/converter_pins.rst, generated from the ECO's database by
+doc/converter_pins.rst, generated from the released database by
 `scripts/converter_pins.tcl` and checked against it by
 `make check-converter-pins`. The integration notes (doc/integration.rst) give
 the outline, pins, budgets, supply, reserved tracks, clocks, resets and scan
@@ -191,16 +214,18 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-tests, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through placement with the floorplan check, its bad-input test and `signoff run --early` |
+| `make ci` | The test command: model self-tests, `signoff run --only lock,design,bench,coverage,mutants` on the frozen and on the patched design, the hand-placed mutants of the fix, and the flow through placement with the floorplan check, its bad-input test and `signoff run --early` |
 | `make bench` | The bench under the sign-off command |
 | `make flow-final` | Synthesis, scan, floorplan, placement, scan stitching, clock tree, routing (trunks first), ECO and GDS of release 1.0, each stage redone when its inputs' content or the thread count changes |
 | `make eco-final` | The trunk ECO of release 1.1 on a copy of the 1.0 database, with its GDS, in `build/eco` |
-| `make signoff` | `make flow-final` and `make eco-final`, then the sign-off command on both configurations beside the project's own checks, the views with their checks and the reports, all on the ECO's database; fails at the end if any part failed |
+| `make regport-final` | The register port ECO of release 1.2 on a copy of the 1.1 database: the patched RTL copy, its synthesis, the derived change, edit, route, extraction, checks and GDS, in `build/regport` |
+| `make signoff` | `make flow-final`, `make eco-final` and `make regport-final`, then the sign-off command on the three configurations beside the project's own checks, the views with their checks and the reports, all on the 1.2 database; fails at the end if any part failed |
 | `make views`, `make check-views` | The hand-off views, and their checks with the bad-input tests |
 | `make check-audit`, `check-scan`, `check-clocks`, `check-four-state`, `check-utilization`, `check-resets`, `unit-size` | The project's own checks of what the sign-off command does not measure |
 | `make unit-image`, `make path-classes` | The placement picture by unit and the classes of the 20 worst setup paths |
 | `make eco-causes`, `make eco-images`, `make check-clocks-release` | The cause of each trunk segment of release 1.0, the pictures of one repaired trunk, and the clock figures of the 1.0 database |
-| `make bench-aligned-clocks`, `make bench-aligned-clocks-offset` | The register-port reset sweep with both clocks at 20 ns, edges together (fails on the frozen RTL, listed open) and 1 ps apart |
+| `make regport-images`, `make regport-sweeps-rtl`, `make regport-sweeps-netlist`, `make regport-sweeps-frozen`, `make regport-mutants` | The region of the register port ECO before and after, the reset sweeps on the patched RTL and on the 1.2 netlist, the frozen RTL's known miss, and the hand-placed mutants of the fix |
+| `make bench-aligned-clocks`, `make bench-aligned-clocks-offset`, `make bench-sync-delay`, `make bench-sync-delay-aligned` | The register-port reset sweep on the frozen RTL with both clocks at 20 ns, edges together (fails: the miss of releases 1.0 and 1.1) and 1 ps apart, and with synchronizer delays at the functional and at aligned clocks (the aligned one fails) |
 
 Stage stamps hash the thread count (`FLOW_THREADS`, 8 by default), so give
 checks that depend on the flow's databases the same count.
@@ -211,4 +236,5 @@ the integration notes (doc/integration.rst), the converter pin order
 testbench (tb/README.rst) and the runs record (runs/README.rst). Open sign-off
 items stand in signoff/pending with their figures and causes. The sign-off
 configurations are signoff/mljet_dpd.toml (the 1.0 database) and
-signoff/mljet_dpd_trunk_eco.toml (the ECO's, released).
+signoff/mljet_dpd_trunk_eco.toml (the 1.1 database) and
+signoff/mljet_dpd_regport_eco.toml (the 1.2 database, released).
