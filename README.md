@@ -64,7 +64,7 @@ says otherwise.
 
 ## Release 1.2
 
-Release 1.2 is commit RELEASE12_COMMIT on main. It is the release 1.1 design
+Release 1.2 is commit ff35c67 on main. It is the release 1.1 design
 with a functional ECO of the register port. The frozen RTL, constraints and
 flow scripts stay as they are, so `make flow-final` rebuilds the 1.0 database
 and `make eco-final` the 1.1 database. The RTL change is
