@@ -339,7 +339,10 @@ and, in gate-level simulation, on the synthesis and the 1.2 netlist. The six
 hand-placed mutants of the fix were each caught (``make regport-mutants``),
 the last two only by the aligned runs with synchronizer delays, and the guard
 on ``ack_sync`` only with the fast requester. The same check on the frozen
-RTL without a mutant fails, as it must (``make regport-mutants-bad``).
+RTL without a mutant fails, as it must (``make regport-mutants-bad``). The
+derivation was run once by hand with the two flattened netlists of run 21
+swapped, so that the change would remove the two registers, and it stopped
+with FAIL on the six points that the patched netlist lacks.
 
 What failed or went unchecked
 -----------------------------
