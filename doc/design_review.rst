@@ -5,9 +5,12 @@ Each finding below is a failing case worked through the plan. The table keeps
 every finding, the change made to the plan or the design, and the bench run or
 flow run that shows the fix. Bench runs are named by their ``+test=`` value.
 DR-01 to DR-15 were found before the RTL was written, DR-16 to DR-19 against
-the frozen RTL, and DR-20 to DR-24 in the two reviews of the register port
+the frozen RTL, DR-20 to DR-24 in the two reviews of the register port
 change of release 1.2, each of which saw only the specification, the
-interface document and the patch. The second review also noted that the
+interface document and the patch, and DR-25 to DR-34 in the review of the
+scan capture protocol of release 1.3, which saw only the specification with
+its test protocol table, the interface document and the capture and shift
+constraints, and worked each case cycle by cycle without running a timer. The second review also noted that the
 release of the new clear can leave ``withdrawal_seen`` metastable for a
 cycle, which is harmless because ``ack_enable`` takes 0 at that edge, and
 that the gated acknowledge into its synchronizer is glitch-free because the
@@ -269,3 +272,83 @@ with their reasons in the release 1.2 configuration.
      - Interface corrected (Register handshake): ``reg_req`` must not fall
        before ``reg_ack``, except by ``rst_reg_n``. No design change.
      - Not tested, since the bench never withdraws a request
+   * - DR-25
+     - A reset pin that changes in a capture cycle races that cycle's clock
+       edge. A clear that lands near the edge makes a crossing's first stage
+       or a flop without reset capture 0 or 1 at random, and no check times
+       the clear-to-output path.
+     - Major
+     - Protocol corrected: the reset pins change only in dead cycles, a reset
+       stays asserted for a whole cycle, and no output is strobed in a cycle
+       in which a reset changes. The constraints still time recovery and
+       removal as if a clock edge opened that cycle.
+     - Capture mode of the release 1.3 configuration; run 22 hold and removal
+       at the reset pins
+   * - DR-26
+     - Port budgets count from the mean clock arrival at the registers, so an
+       input that the tester changes at the clock pin's edge is timed 2.4 ns
+       too late for hold, in capture and in shift (``scan_in``).
+     - Major
+     - Protocol corrected: the input window opens at the mean clock arrival
+       that the constraint files of the views give, not at the clock pin.
+     - Text only; the views carry the arrival
+   * - DR-27
+     - A pattern with a capture on each clock gives a crossing's start
+       register a new value one cycle before the other clock captures it,
+       and the crossings' bound ignores the trees' latencies.
+     - Moderate
+     - Protocol corrected: every capture cycle of a pattern pulses the same
+       clock. The list of crossings now names the read data and the register
+       port reset's clear of two ``clk_core`` flops.
+     - Text only
+   * - DR-28
+     - The hold false paths between the clocks also cover input ports.
+     - Minor
+     - Constraint comment: only the reset pins reach the other clock's
+       registers, and they keep a same-clock check through their second
+       input delay. No change.
+     - Capture mode: reset pins to registers, hold at both corners
+   * - DR-29
+     - ``scan_en`` has 30 ns to settle in a dead cycle, not 40, and no mode
+       times it.
+     - Moderate
+     - Text corrected. The ECO's report times ``scan_en`` as an input against
+       the next edge at the slow corner and fails on a negative slack.
+     - ``make dft-final`` (``dft_report_capture``)
+   * - DR-30
+     - Clearing ``scan_mode`` hands the internal resets back to the reset
+       synchronizers, which hold whatever the last unload left in them, so
+       the block can leave test without a reset.
+     - Moderate
+     - Protocol corrected: ``scan_mode`` changes only with both clocks
+       stopped and both resets asserted, and the resets stay asserted for
+       three edges of each clock after it is cleared.
+     - Text only
+   * - DR-31
+     - The protocol allowed a short pulse on an input inside one cycle, with
+       no pulse width checked.
+     - Minor
+     - Protocol corrected: each input changes at most once in a cycle.
+     - Text only
+   * - DR-32
+     - The SRAMs are clocked in shift and capture with inputs from shifting
+       flops, so their contents and outputs are unknown in test.
+     - Note
+     - Specification states that the pattern generator must mask them.
+     - Text only
+   * - DR-33
+     - The rule for the chain ends did not say which reset counts for the two
+       ``clk_core`` flops that the register port reset clears.
+     - Note
+     - Specification names the reset of each chain's own domain. The ECO
+       refuses a last flop whose clear comes from another reset.
+     - ``make dft-final`` (``dft_edit``)
+   * - DR-34
+     - The text relied on latching clock gates without saying so, claimed
+       that capture tests the reset network, and that the other domain always
+       keeps its loaded state.
+     - Note
+     - Text corrected: the gates latch while the clock is low, only the paths
+       from the reset pins are tested, and a reset of the other domain can
+       change a start register to its reset value in a dead cycle.
+     - Text only

@@ -788,3 +788,118 @@ after global placement. Chains 0 to 6 hold the ``clk_core`` flip-flops and
 chain 7 the ``clk_reg`` ones, so no chain changes clock. No chain ends on the
 first stage of a synchronizer. The clock gates take ``scan_en`` as their test
 enable, and in scan mode the internal resets follow the reset pins.
+
+From release 1.3 every chain ends on a flip-flop that the reset of its own
+domain clears (``rst_core_n`` for chains 0 to 6, ``rst_reg_n`` for chain 7),
+so each ``scan_out`` is known after reset in functional operation. The two
+``clk_core`` flip-flops that the register port reset clears never end a chain.
+
+Test protocol
+~~~~~~~~~~~~~
+
+The tester runs a 40 ns cycle. Both clocks rise at the start of a cycle and
+fall at its middle. Every input changes at most once in a cycle, inside a
+10 ns window that opens when the clock edge reaches the registers, at the mean
+clock arrival that the constraint files of the views give. Every output is
+strobed in the last 10 ns of a cycle. A test sequence consists of shift
+cycles, capture cycles and dead cycles, in which no clock pulses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``scan_mode``
+     - ``scan_en``
+     - ``rst_core_n``
+     - ``rst_reg_n``
+     - ``clk_core``
+     - ``clk_reg``
+   * - Shift
+     - 1
+     - 1
+     - 1
+     - 1
+     - one pulse
+     - one pulse
+   * - Dead
+     - 1
+     - may change
+     - may change
+     - may change
+     - low
+     - low
+   * - Capture, core
+     - 1
+     - 0
+     - held
+     - held
+     - one pulse
+     - low
+   * - Capture, register port
+     - 1
+     - 0
+     - held
+     - held
+     - low
+     - one pulse
+
+A pattern is loaded by shift cycles, followed by a dead cycle in which
+``scan_en`` falls, one or more capture cycles with dead cycles between them as
+needed, and a dead cycle in which ``scan_en`` rises again before the next
+shift. The responses are unloaded while the next pattern is shifted in.
+
+Every capture cycle of a pattern pulses the same clock. The two domains
+exchange the register port's request and acknowledge flags, its held address
+and write data, its read data, and the register port reset's clear of two
+``clk_core`` flip-flops. All of these are built as asynchronous crossings, and
+the clock trees differ in insertion delay by more than a nanosecond, so
+pulsing both clocks in one cycle would race every crossing into a
+synchronizer's first stage. With one clock in a pattern, the start register
+of every crossing was last clocked by a shift edge at least two cycles before
+the first capture edge and stays still through the capture cycles, so every
+crossing is masked by the protocol and needs no timing as a synchronous path.
+A reset of the other domain can only change that start register to its
+reset value, in a dead cycle.
+
+The reset pins may change only in dead cycles, and a reset stays asserted for
+at least one whole cycle. No output is strobed in a cycle in which a reset
+changes. The paths from the reset pins to the flip-flops can then be tested
+like data, while the reset synchronizers are covered only as scan flip-flops,
+since capture never selects their output. The constraints time recovery and
+removal at every flip-flop that a pin clears against that flip-flop's clock,
+as if a clock edge could open the cycle in which the pin changes, which is
+stricter than the protocol.
+
+``scan_mode`` is set with both clocks stopped and both resets asserted before
+the first shift. It is cleared the same way after the last unload, and both
+resets then stay asserted for at least three edges of each clock, so that the
+reset synchronizers load the asserted value before the internal resets
+follow them again.
+
+The clock gates latch their enable while the clock is low, so a gated clock
+pulses in a capture cycle exactly when the loaded enable flip-flop says so,
+whichever chain holds that flip-flop. The SRAMs are clocked in shift and
+capture with inputs from shifting flip-flops, so their contents and outputs
+are unknown in test, and the pattern generator must mask them.
+
+The tester must never:
+
+* pulse both clocks in one cycle, or pulse both clocks in the capture cycles
+  of one pattern;
+* change ``scan_en`` or a reset pin in a cycle in which a clock pulses;
+* strobe an output in a cycle in which a reset pin changes;
+* change ``scan_mode`` while a clock runs or a reset is inactive;
+* change an input more than once in a cycle or outside its window, or strobe
+  an output before the last 10 ns of a cycle.
+
+``scan_en`` is held by case analysis in both test modes, so its own paths are
+not timed there. It changes in the window of a dead cycle and must reach every
+scan multiplexer and clock gate before the next clock edge, 30 ns later. The
+release 1.3 ECO times it as an input against that edge at the slow corner and
+fails on a negative slack.
+
+The capture mode is timed with ``flow/sdc/capture.sdc``. It holds
+``scan_mode`` at 1 and ``scan_en`` at 0, runs both clocks at 40 ns from their
+pins, gives every data and scan port the tester's 10 ns budget and the reset
+pins that budget against both clocks, and bounds the crossings between the
+clocks to one cycle without a hold check.
