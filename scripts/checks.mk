@@ -12,6 +12,8 @@ CHECKS_CASES := $(CHECKS_ROOT)/tests/cases
 # Inputs
 SCAN_DB ?= $(FLOW_BUILD)/final/final.odb
 SCAN_CHAIN_REPORT ?= $(FLOW_BUILD)/scan_chains.txt
+SCAN_DEF ?=
+SCAN_WORK ?= $(CHECKS_BUILD)/scan
 AUDIT_DB ?= $(FLOW_BUILD)/final/final.odb
 CLOCK_DB ?= $(FLOW_BUILD)/cts.odb
 CLOCK_SPEF ?=
@@ -38,17 +40,27 @@ endef
 .PHONY: check-utilization check-clocks
 
 # Scan shift simulation on the stitched database
+# A SCANDEF named in SCAN_DEF is held to the traced chains before the shift.
 check-scan:
-	$(SCAN_SIM) --db $(SCAN_DB) --work $(CHECKS_BUILD)/scan \
-	  $(if $(wildcard $(SCAN_CHAIN_REPORT)),--chain-report $(SCAN_CHAIN_REPORT))
+	$(SCAN_SIM) --db $(SCAN_DB) --work $(SCAN_WORK) \
+	  $(if $(wildcard $(SCAN_CHAIN_REPORT)),--chain-report $(SCAN_CHAIN_REPORT)) $(if $(SCAN_DEF),--scandef $(SCAN_DEF))
 
 # Break one chain link, then hold one flop out of shift
+# Then swap two flops of a SCANDEF, lengthen a chain and move one to the
+# other clock. The SCANDEF is SCAN_DEF if given, or is written from SCAN_DB.
 check-scan-bad:
 	mkdir -p $(SCAN_BAD)
 	$(CHECKS_ENV) SCAN_DB=$(SCAN_DB) DAMAGE_DIR=$(SCAN_BAD) openroad -no_init -no_splash -exit -threads 1 \
 	  $(CHECKS_CASES)/scan_damage.tcl
+	$(if $(SCAN_DEF),cp $(SCAN_DEF) $(SCAN_BAD)/intact.scandef,$(CHECKS_ENV) SCANDEF_DB=$(SCAN_DB) \
+	  SCANDEF_FILE=$(SCAN_BAD)/intact.scandef openroad -no_init -no_splash -exit -threads 1 \
+	  $(CHECKS_SCRIPTS)/views/write_scandef.tcl)
+	python3 $(CHECKS_CASES)/scandef_damage.py --scandef $(SCAN_BAD)/intact.scandef --out $(SCAN_BAD)
 	$(call expect_failure,$(SCAN_SIM) --netlist $(SCAN_BAD)/broken_link.v --work $(SCAN_BAD)/broken_link,FAIL: scan shift: chain [0-9]+: after,$(SCAN_BAD)/broken_link.log)
 	$(call expect_failure,$(SCAN_SIM) --netlist $(SCAN_BAD)/scan_enable_low.v --work $(SCAN_BAD)/scan_enable_low,FAIL: scan shift: chain [0-9]+: [0-9]+ of [0-9]+ bits wrong,$(SCAN_BAD)/scan_enable_low.log)
+	$(call expect_failure,$(SCAN_SIM) --db $(SCAN_DB) --scandef $(SCAN_BAD)/swapped_flops.scandef --work $(SCAN_BAD)/swapped_flops,FAIL: scan shift: chain 3: SCANDEF and netlist differ from flop [0-9]+,$(SCAN_BAD)/swapped_flops.log)
+	$(call expect_failure,$(SCAN_SIM) --db $(SCAN_DB) --scandef $(SCAN_BAD)/wrong_length.scandef --work $(SCAN_BAD)/wrong_length,FAIL: scan shift: chain 7: SCANDEF chain \S+ gives length [0-9]+ and lists [0-9]+ flops. traced [0-9]+,$(SCAN_BAD)/wrong_length.log)
+	$(call expect_failure,$(SCAN_SIM) --db $(SCAN_DB) --scandef $(SCAN_BAD)/wrong_clock.scandef --work $(SCAN_BAD)/wrong_clock,FAIL: scan shift: chain 7: SCANDEF chain \S+ is on clk_core. the netlist on clk_reg,$(SCAN_BAD)/wrong_clock.log)
 
 # Manufacturability audit on the routed database
 check-audit:
@@ -82,13 +94,19 @@ check-audit-bad:
 check-four-state:
 	$(FOUR_STATE_SIM) --netlist $(FOUR_STATE_NETLIST) --work $(CHECKS_BUILD)/four_state
 
-# Leave one control output undriven, then one flop without its reset
+# Leave one control output undriven, then one flop without its reset, then
+# read the release 1.2 netlist, whose chains 0 and 7 end on flops without reset
+FOUR_STATE_OPEN_SCAN_NETLIST ?= $(CHECKS_ROOT)/build/regport/final/final.v
+
 check-four-state-bad:
 	mkdir -p $(FOUR_STATE_BAD)
 	python3 $(CHECKS_CASES)/four_state_damage.py open-output $(FOUR_STATE_NETLIST) $(FOUR_STATE_BAD)/open_output.v
 	python3 $(CHECKS_CASES)/four_state_damage.py no-reset $(FOUR_STATE_NETLIST) $(FOUR_STATE_BAD)/no_reset.v
 	$(call expect_failure,$(FOUR_STATE_SIM) --netlist $(FOUR_STATE_BAD)/open_output.v --work $(FOUR_STATE_BAD)/open_output,FAIL: four-state: [1-9][0-9]* samples with an unknown,$(FOUR_STATE_BAD)/open_output.log)
 	$(call expect_failure,$(FOUR_STATE_SIM) --netlist $(FOUR_STATE_BAD)/no_reset.v --work $(FOUR_STATE_BAD)/no_reset,FAIL: four-state: [1-9][0-9]* samples with an unknown,$(FOUR_STATE_BAD)/no_reset.log)
+	$(call expect_failure,$(FOUR_STATE_SIM) --netlist $(FOUR_STATE_OPEN_SCAN_NETLIST) --work $(FOUR_STATE_BAD)/open_scan,FAIL: four-state: [1-9][0-9]* samples with an unknown,$(FOUR_STATE_BAD)/open_scan.log)
+	@grep -q "Unknown control output.*scan_out [01]*x" $(FOUR_STATE_BAD)/open_scan.log \
+	  || { echo "FAIL: the release 1.2 netlist failed for another reason than scan_out"; exit 1; }
 
 # Utilization at floorplan, placement and the final database
 check-utilization:

@@ -14,10 +14,12 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 SCRIPTS = ROOT / "scripts" / "views"
 CORNERS = ("slow", "typ", "fast")
+MODE_CORNERS = {"func": CORNERS, "shift": ("slow", "fast"), "capture": ("slow", "fast")}
 
 # Every timed port of each interface and its clock, by bus or bit name
-# reg_req and the resets have no hold check, and scan_en and scan_mode are held constant, so they are left out.
-INTERFACES = [
+# scan_en and scan_mode are held constant in every mode, so they are left out. The library's scan flops check
+# setup and hold at D and SCD whatever SCE holds, so each mode times every data, register and scan port.
+PORT_GROUPS = [
     ("rx", "clk_core", ["rx_i", "rx_q", "rx_valid"]),
     ("itp_in", "clk_core", ["itp_in_i", "itp_in_q", "itp_in_valid"]),
     ("obs", "clk_core", ["obs_i", "obs_q", "obs_valid"]),
@@ -30,8 +32,23 @@ INTERFACES = [
     ("scan outputs", "clk_core", [f"scan_out[{bit}]" for bit in range(7)]),
     ("scan outputs", "clk_reg", ["scan_out[7]"]),
 ]
+# reg_req and the resets are bounded by a maximum delay without hold in func and shift, so they are left out
+# there. In capture reg_req is a clk_reg input, and each reset pin has recovery and removal at every flop that
+# it clears, besides setup and hold at the data inputs that it reaches. The model merges both into its setup
+# and hold arcs. rst_reg_n also clears two clk_core flops.
+INTERFACES = {
+    "func": PORT_GROUPS,
+    "shift": PORT_GROUPS,
+    "capture": PORT_GROUPS + [
+        ("reg request", "clk_reg", ["reg_req"]),
+        ("resets", "clk_core", ["rst_core_n", "rst_reg_n"]),
+        ("resets", "clk_reg", ["rst_reg_n"]),
+    ],
+}
+# The model arc that must cover each reset check of the block
+RESET_COVER = {"recovery": "setup", "removal": "hold"}
 # Ports printed in the table of each corner
-SAMPLE = [
+FUNCTIONAL_SAMPLE = [
     ("rx", "clk_core", ["rx_i[0]", "rx_q[15]", "rx_valid"]),
     ("itp_in", "clk_core", ["itp_in_i[0]", "itp_in_q[15]", "itp_in_valid"]),
     ("obs", "clk_core", ["obs_i[0]", "obs_q[15]", "obs_valid"]),
@@ -40,6 +57,20 @@ SAMPLE = [
     ("dac", "clk_core", ["dac_i[0]", "dac_q[15]", "dac_valid"]),
     ("reg outputs", "clk_reg", ["reg_ack", "reg_rdata[0]", "reg_rdata[31]"]),
 ]
+TEST_SAMPLE = FUNCTIONAL_SAMPLE + [
+    ("scan inputs", "clk_core", ["scan_in[0]", "scan_in[6]"]),
+    ("scan inputs", "clk_reg", ["scan_in[7]"]),
+    ("scan outputs", "clk_core", ["scan_out[0]", "scan_out[6]"]),
+    ("scan outputs", "clk_reg", ["scan_out[7]"]),
+]
+SAMPLE = {
+    "func": FUNCTIONAL_SAMPLE,
+    "shift": TEST_SAMPLE,
+    "capture": TEST_SAMPLE + [
+        ("reg request", "clk_reg", ["reg_req"]),
+        ("resets", "clk_core", ["rst_core_n", "rst_reg_n"]),
+    ],
+}
 INPUT_KINDS = ("setup", "hold")
 OUTPUT_KINDS = ("output_max", "output_min")
 KIND_TITLES = {
@@ -54,17 +85,18 @@ PESSIMISTIC_WHEN_HIGHER = {"setup": True, "hold": True, "output_max": True, "out
 HOLD_SIGN = {"hold": -1.0, "output_min": 1.0}
 ARC_ROLES = {"setup": "setup", "hold": "hold", "output": "Reg Clk to Q"}
 
-PORT_LINE = re.compile(
-    r"^PORT (\S+) (setup|hold|output_max|output_min) (rise|fall) (none|-?\d+\.\d+)(?: (\S+))?(?: [\^v])?$")
+PORT_LINE = re.compile(r"^PORT (\S+) (\S+) (setup|hold|recovery|removal|output_max|output_min) (rise|fall) "
+                       r"(none|-?\d+\.\d+)(?: (\S+))?(?: [\^v] (\S+))?$")
 ARC_LINE = re.compile(r"^ARC (\S+) (.+) (\S+)$")
 
 
 class Failures:
-    def __init__(self):
+    def __init__(self, title):
+        self.title = title
         self.lines = []
 
     def add(self, corner, message):
-        self.lines.append(f"FAIL: liberty {corner}: {message}")
+        self.lines.append(f"FAIL: {self.title} {corner}: {message}")
 
 
 def parse_arguments():
@@ -73,7 +105,8 @@ def parse_arguments():
                         help="folder of the database the views came from, with final.odb and the final SPEF files")
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--work", required=True, help="folder for logs and the wrapper")
-    parser.add_argument("--corners", default=",".join(CORNERS))
+    parser.add_argument("--mode", default="func", choices=sorted(INTERFACES))
+    parser.add_argument("--corners", help="corners to check, by default the mode's own")
     parser.add_argument("--model", action="append", default=[], metavar="CORNER=PATH",
                         help="model to check in place of the one in the views folder")
     # The model drives each output's own net as a lumped load, which puts its clock-to-output up to 3.5 ps
@@ -154,8 +187,8 @@ def parse_session(corner, side, status, log, timeout, failures):
             if not match:
                 failures.add(corner, f"unparsed line in the {side} session: {line}")
                 return None
-            port, kind, edge, value, clock = match.groups()
-            figures[(port, kind, edge)] = (None if value == "none" else float(value), clock)
+            port, sampled, kind, edge, value, clock, role = match.groups()
+            figures[(port, sampled, kind, edge)] = (None if value == "none" else float(value), clock, role)
         elif line.startswith("ARC"):
             match = ARC_LINE.match(line)
             if not match:
@@ -167,11 +200,15 @@ def parse_session(corner, side, status, log, timeout, failures):
 
 def main():
     arguments = parse_arguments()
-    failures = Failures()
-    corners = [corner.strip() for corner in arguments.corners.split(",") if corner.strip()]
+    mode = arguments.mode
+    heading = "liberty" if mode == "func" else f"liberty {mode}"
+    failures = Failures(heading)
+    corners = MODE_CORNERS[mode]
+    if arguments.corners:
+        corners = [corner.strip() for corner in arguments.corners.split(",") if corner.strip()]
     for corner in corners:
         if corner not in CORNERS:
-            print(f"FAIL: liberty: unknown corner {corner}")
+            print(f"FAIL: {heading}: unknown corner {corner}")
             return 1
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -180,37 +217,40 @@ def main():
     # Tools and files
     for tool in ("openroad", "sta"):
         if not shutil.which(tool):
-            print(f"FAIL: liberty: {tool} is not on PATH")
+            print(f"FAIL: {heading}: {tool} is not on PATH")
             return 1
-    models = {corner: views / f"mljet_dpd_{corner}.lib" for corner in corners}
+    # The functional models keep the names of release 1.0
+    stem = "mljet_dpd" if mode == "func" else f"mljet_dpd_{mode}"
+    models = {corner: views / f"{stem}_{corner}.lib" for corner in corners}
     for item in arguments.model:
         corner, _, path = item.partition("=")
         if corner not in models or not path:
-            print(f"FAIL: liberty: --model {item} names no checked corner")
+            print(f"FAIL: {heading}: --model {item} names no checked corner")
             return 1
         models[corner] = Path(path)
     netlist = views / "mljet_dpd.v"
     source = Path(arguments.source).resolve()
-    for path in [netlist, source / "final.odb", *models.values()]:
+    sdc = ROOT / "flow" / "sdc" / f"{mode}.sdc"
+    for path in [netlist, source / "final.odb", sdc, *models.values()]:
         if not path.is_file():
-            print(f"FAIL: liberty: missing {path}")
+            print(f"FAIL: {heading}: missing {path}")
             return 1
 
     # Ports and the one-cell wrapper around the model
     ports = read_ports(netlist)
     if not ports:
-        print(f"FAIL: liberty: cannot read the port list of {netlist}")
+        print(f"FAIL: {heading}: cannot read the port list of {netlist}")
         return 1
     directions = {name: direction for name, direction, _ in ports}
     wrapper = work / "wrapper.v"
     write_wrapper(ports, wrapper)
     widths = {name: width for name, _, width in ports}
     timed = []
-    for interface, clock, names in INTERFACES:
+    for interface, clock, names in INTERFACES[mode]:
         for name in names:
             base = name.split("[")[0]
             if base not in directions:
-                print(f"FAIL: liberty: port {name} is not a port of {netlist}")
+                print(f"FAIL: {heading}: port {name} is not a port of {netlist}")
                 return 1
             bits = [name]
             if base == name and widths[base]:
@@ -218,20 +258,22 @@ def main():
                 bits = [f"{base}[{bit}]" for bit in range(low, high + 1)]
             timed.extend((interface, bit, clock, directions[base]) for bit in bits)
     timed_names = {name for _, name, _, _ in timed}
-    for interface, clock, names in SAMPLE:
+    clocks_of = {name: sum(1 for _, other, _, _ in timed if other == name) for name in timed_names}
+    for interface, clock, names in SAMPLE[mode]:
         for name in names:
             if name not in timed_names:
-                print(f"FAIL: liberty: sampled port {name} is not among the timed ports")
+                print(f"FAIL: {heading}: sampled port {name} is not among the timed ports")
                 return 1
-    sample_names = {name for _, _, names in SAMPLE for name in names}
-    print(f"Block {source / 'final.odb'} with the SPEF of each corner")
-    print(f"Timing {len(timed)} ports of {len(INTERFACES)} interface groups at {', '.join(corners)}, "
+    sample_names = {name for _, _, names in SAMPLE[mode] for name in names}
+    print(f"Block {source / 'final.odb'} with the SPEF of each corner, {mode} mode from {sdc}")
+    print(f"Timing {len(timed)} port clocks of {len(INTERFACES[mode])} interface groups at {', '.join(corners)}, "
           f"tolerance {arguments.tolerance_ps:.1f} ps, {arguments.hold_tolerance_ps:.1f} ps towards hold")
 
     # Measure the block and the model at each corner
     # Every session runs on one thread, and at most --jobs of them at once.
-    environment = dict(os.environ, PROJECT_ROOT=str(ROOT), VIEWS_SOURCE=str(source),
-                       VIEWS_PORTS=" ".join(f"{name} {clock}" for _, name, clock, _ in timed))
+    environment = dict(os.environ, PROJECT_ROOT=str(ROOT), VIEWS_SOURCE=str(source), VIEWS_MODE=mode,
+                       VIEWS_PORTS=" ".join(f"{name} {clock}" for _, name, clock, _ in timed),
+                       VIEWS_RESETS=" ".join(sorted({name for group, name, _, _ in timed if group == "resets"})))
     sessions = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         for corner in corners:
@@ -259,6 +301,7 @@ def main():
     largest = (0.0, "")
     closest_hold = (None, "")
     compared = 0
+    covered = 0
     for corner in corners:
         block = results[(corner, "block")]
         model = results[(corner, "model")]
@@ -268,26 +311,33 @@ def main():
         model_figures, model_arcs = model
         print()
         print(f"Corner {corner}: model {models[corner]}, sampled ports")
-        print(f"{'Interface':<12} {'Port':<15} {'Check':<20} {'Edge':<5} {'Block ns':>9} {'Model ns':>9} "
+        print(f"{'Interface':<12} {'Port':<15} {'Clock':<9} {'Check':<20} {'Edge':<5} {'Block ns':>9} {'Model ns':>9} "
               f"{'Diff ps':>8}  Model is")
         corner_largest = (0.0, "")
         corner_hold = (None, "")
-        for interface, name, clock, direction in timed:
-            shown = name in sample_names
+        for interface, port, clock, direction in timed:
+            shown = port in sample_names
+            name = f"{port} on {clock}" if clocks_of[port] > 1 else port
             role_kinds = INPUT_KINDS if direction == "input" else OUTPUT_KINDS
             roles = INPUT_KINDS if direction == "input" else ("output",)
             for role in roles:
-                if (name, ARC_ROLES[role], clock) not in model_arcs:
+                if (port, ARC_ROLES[role], clock) not in model_arcs:
                     failures.add(corner, f"{name} has no {ARC_ROLES[role]} arc from {clock} in the model")
             for kind in role_kinds:
                 for edge in ("rise", "fall"):
-                    block_value, block_clock = block_figures.get((name, kind, edge), (None, None))
-                    model_value, model_clock = model_figures.get((name, kind, edge), (None, None))
+                    block_value, block_clock, _ = block_figures.get((port, clock, kind, edge), (None, None, None))
+                    model_value, model_clock, _ = model_figures.get((port, clock, kind, edge), (None, None, None))
                     title = f"{KIND_TITLES[kind]} {edge}"
+                    # A reset pin's assertion edge has no check where the pin reaches no data input
+                    if interface == "resets" and block_value is None and model_value is None:
+                        if shown:
+                            print(f"{interface:<12} {port:<15} {clock:<9} {KIND_TITLES[kind]:<20} {edge:<5} "
+                                  f"{'-':>9} {'-':>9} {'-':>8}  none")
+                        continue
                     if block_value is None or model_value is None:
                         missing = "block" if block_value is None else "model"
                         failures.add(corner, f"no {title} figure for {name} from the {missing}")
-                        print(f"{interface:<12} {name:<15} {KIND_TITLES[kind]:<20} {edge:<5} "
+                        print(f"{interface:<12} {port:<15} {clock:<9} {KIND_TITLES[kind]:<20} {edge:<5} "
                               f"{'-' if block_value is None else f'{block_value:.4f}':>9} "
                               f"{'-' if model_value is None else f'{model_value:.4f}':>9} {'-':>8}  missing")
                         continue
@@ -304,8 +354,8 @@ def main():
                     else:
                         verdict = "optimistic"
                     if shown:
-                        print(f"{interface:<12} {name:<15} {KIND_TITLES[kind]:<20} {edge:<5} {block_value:>9.4f} "
-                              f"{model_value:>9.4f} {difference:>8.1f}  {verdict}")
+                        print(f"{interface:<12} {port:<15} {clock:<9} {KIND_TITLES[kind]:<20} {edge:<5} "
+                              f"{block_value:>9.4f} {model_value:>9.4f} {difference:>8.1f}  {verdict}")
                     if abs(difference) > abs(corner_largest[0]):
                         corner_largest = (difference, f"{name} {title}")
                     if abs(difference) > tolerance:
@@ -321,6 +371,36 @@ def main():
                         if towards_hold > hold_tolerance:
                             failures.add(corner, f"{name} {title} optimistic for hold by {towards_hold:.1f} ps "
                                                  f"(block {block_value:.4f} ns, model {model_value:.4f} ns)")
+
+        # Hold the model's setup and hold arcs of each reset pin to its recovery and removal
+        for interface, port, clock, direction in timed:
+            if interface != "resets":
+                continue
+            name = f"{port} on {clock}" if clocks_of[port] > 1 else port
+            for check, cover in RESET_COVER.items():
+                timed_edges = 0
+                for edge in ("rise", "fall"):
+                    block_value = block_figures.get((port, clock, check, edge), (None,))[0]
+                    model_value = model_figures.get((port, clock, cover, edge), (None,))[0]
+                    if block_value is None:
+                        continue
+                    timed_edges += 1
+                    covered += 1
+                    if model_value is None:
+                        shortfall = float("inf")
+                    else:
+                        shortfall = (block_value - model_value) * 1000.0
+                    verdict = f"{cover} covers it" if shortfall <= hold_tolerance else f"{cover} short"
+                    print(f"{interface:<12} {port:<15} {clock:<9} {check:<20} {edge:<5} {block_value:>9.4f} "
+                          f"{'-' if model_value is None else f'{model_value:.4f}':>9} {0.0 - shortfall:>8.1f}  "
+                          f"{verdict}")
+                    if shortfall > hold_tolerance:
+                        failures.add(corner, f"{name} {check} {edge} of the block is not covered by the model's "
+                                             f"{cover} arc (block {block_value:.4f} ns, model "
+                                             f"{'none' if model_value is None else f'{model_value:.4f} ns'})")
+                if timed_edges == 0:
+                    failures.add(corner, f"{name} has no timed {check} check in the block")
+
         if corner_hold[0] is None:
             failures.add(corner, "no hold figure was compared")
             continue
@@ -336,9 +416,10 @@ def main():
         for line in failures.lines:
             print(line)
         return 1
-    print(f"PASS: liberty: {compared} figures at {', '.join(corners)} within {tolerance:.1f} ps "
+    resets = f", {covered} recovery and removal figures covered by the model's arcs" if covered else ""
+    print(f"PASS: {heading}: {compared} figures at {', '.join(corners)} within {tolerance:.1f} ps "
           f"(largest {largest[0]:.1f} ps, {largest[1]}), none optimistic for hold by more than "
-          f"{hold_tolerance:.1f} ps (most {closest_hold[0]:+.1f} ps, {closest_hold[1]})")
+          f"{hold_tolerance:.1f} ps (most {closest_hold[0]:+.1f} ps, {closest_hold[1]}){resets}")
     return 0
 
 

@@ -16,10 +16,20 @@ proc fail {message} {
 # Values held by case analysis in each mode
 set case_values [dict create \
   func {scan_mode 0 scan_en 0} \
-  shift {scan_mode 1 scan_en 1}]
+  shift {scan_mode 1 scan_en 1} \
+  capture {scan_mode 1 scan_en 0}]
 if {![dict exists $case_values $mode]} {
-  fail "unknown mode, expected func or shift"
+  fail "unknown mode, expected func, shift or capture"
 }
+
+# Clocks of the ports timed against more than one clock
+# In capture each reset pin is timed against both clocks, so that recovery
+# and removal are checked at every flop that it clears.
+set port_clocks [dict create \
+  func {} \
+  shift {} \
+  capture {rst_core_n {clk_core clk_reg} rst_reg_n {clk_core clk_reg}}]
+
 set libraries [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_name}_typ_1p20V_25C.lib]
 foreach input [list {*}$libraries $netlist $sdc_file] {
   if {![file isfile $input]} {
@@ -102,6 +112,31 @@ foreach port [all_outputs] {
   }
 }
 
+# Every port of several clocks keeps a maximum and a minimum delay on each
+set bounds [dict create]
+foreach {line options clock name} [regexp -all -inline -line \
+    {^set_input_delay (.*)-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{([^\}]+)\}\]$} $text] {
+  set sides {}
+  if {![string match "*-min *" $line]} {
+    lappend sides max
+  }
+  if {![string match "*-max *" $line]} {
+    lappend sides min
+  }
+  foreach side $sides {
+    dict set bounds $name $clock $side 1
+  }
+}
+dict for {name clocks} [dict get $port_clocks $mode] {
+  foreach clock $clocks {
+    foreach side {max min} {
+      if {![dict exists $bounds $name $clock $side]} {
+        lappend failures "$name has no $side input delay on $clock"
+      }
+    }
+  }
+}
+
 # Time the netlist once under the constraints
 if {[catch {sta::worst_slack -max} slack]} {
   lappend failures "timing stopped: $slack"
@@ -115,4 +150,8 @@ if {[llength $failures]} {
   }
   exit 1
 }
-puts "PASS: sdc $mode: reads on the netlist without warnings, clocks propagated, every port budgeted"
+set reset_note ""
+if {[dict size [dict get $port_clocks $mode]]} {
+  set reset_note ", [join [dict keys [dict get $port_clocks $mode]] { and }] on both clocks"
+}
+puts "PASS: sdc $mode: reads on the netlist without warnings, clocks propagated, every port budgeted$reset_note"

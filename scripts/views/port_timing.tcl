@@ -1,14 +1,15 @@
-# Port timing of the block or of its model at one corner
+# Port timing of the block or of its model in one mode at one corner
 
 set project_root $::env(PROJECT_ROOT)
 set side $::env(VIEWS_SIDE)
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_name RM_IHPSG13_1P_256x32_c2_bm_bist
 
 proc fail {message} {
-  puts "FAIL: port timing $::side $::corner: $message"
+  puts "FAIL: port timing $::side $::mode $::corner: $message"
   exit 1
 }
 
@@ -30,6 +31,11 @@ set spef_names [dict create slow final_slow.spef typ final.spef fast final_fast.
 if {![dict exists $stdcell_libraries $corner]} {
   fail "unknown corner"
 }
+set sdc_file $project_root/flow/sdc/$mode.sdc
+if {$mode ni {func shift capture}} {
+  fail "unknown mode"
+}
+require_file $sdc_file
 require_file [dict get $stdcell_libraries $corner]
 read_liberty [dict get $stdcell_libraries $corner]
 
@@ -57,30 +63,38 @@ if {$side eq "block"} {
 }
 
 # Constrain both sides alike
-# func.sdc is read with the tree taken as not built, so the port budgets
-# come without a reference pin and can be replaced below. The clocks are
+# The mode's constraints are read with the tree taken as not built, so the
+# port budgets come without a reference pin and can be replaced below. The clocks are
 # then propagated, and the derates and uncertainties are taken out, since
 # the model carries none of them.
 set ::clock_tree_built 0
-read_sdc $project_root/flow/sdc/func.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 unset_timing_derate
 set_clock_uncertainty -setup 0.0 [all_clocks]
 set_clock_uncertainty -hold 0.0 [all_clocks]
 
 # Put every sampled port at zero delay on its own clock
+# A port sampled on two clocks, such as a reset pin in capture, keeps one of
+# them at a time, since set_input_delay without -add_delay drops the other.
+proc set_port_delay {object clock direction} {
+  if {$direction eq "input"} {
+    set_input_delay 0.0 -clock $clock $object
+  } else {
+    set_output_delay 0.0 -clock $clock $object
+  }
+}
 set samples {}
+set clock_counts [dict create]
 foreach {port clock} $::env(VIEWS_PORTS) {
   set object [get_ports -quiet $port]
   if {$object eq ""} {
     fail "no port $port"
   }
-  if {[get_property $object direction] eq "input"} {
-    set_input_delay 0.0 -clock $clock $object
-  } else {
-    set_output_delay 0.0 -clock $clock $object
-  }
-  lappend samples $port $clock [get_property $object direction]
+  set direction [get_property $object direction]
+  set_port_delay $object $clock $direction
+  lappend samples $port $clock $direction
+  dict incr clock_counts $port
 }
 
 # Read the block's parasitics after the last load
@@ -118,34 +132,85 @@ proc value_ns {seconds} {
   return [format %.4f [expr {$seconds * 1e9}]]
 }
 
+proc print_requirement {port clock kind rf end} {
+  set edge [$end target_clk_edge]
+  set data [$end data_arrival_time]
+  set latency [$end target_clk_delay]
+  if {$kind in {setup recovery}} {
+    set value [expr {$data - $latency + [$end margin]}]
+  } else {
+    set value [expr {$latency - $data + [$end margin]}]
+  }
+  set role [string map {" " _} [$end check_role]]
+  puts "PORT $port $clock $kind $rf [value_ns $value] [get_name [$edge clock]] [$edge transition] $role"
+}
+
+# Find the worst recovery or removal check of a reset pin
+# The model merges these into its setup and hold arcs with the pin's checks
+# at data inputs, so the block reports them on their own as well. Every
+# endpoint of the pin is visited, since a data check can be the worst of its
+# clock's group.
+proc worst_reset_check {object rf clock role} {
+  set path_delay [expr {$role eq "recovery" ? "max" : "min"}]
+  set worst ""
+  foreach end [find_timing_paths -${rf}_from $object -path_delay $path_delay -to [get_clocks $clock] \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$end is_unconstrained] || [$end check_role] ne $role} {
+      continue
+    }
+    if {$worst eq "" || [$end slack] < [$worst slack]} {
+      set worst $end
+    }
+  }
+  return $worst
+}
+set reset_ports {}
+if {$side eq "block" && [info exists ::env(VIEWS_RESETS)]} {
+  set reset_ports $::env(VIEWS_RESETS)
+}
+
 foreach {port clock direction} $samples {
   set object [get_ports $port]
+
+  # Time a port of several clocks on one clock at a time
+  # Its paths to the other clock's registers are crossings, which the
+  # capture clock filter leaves out.
+  set to {}
+  if {[dict get $clock_counts $port] > 1} {
+    set_port_delay $object $clock $direction
+    set to [list -to [get_clocks $clock]]
+  }
   foreach rf {rise fall} {
     if {$direction eq "input"} {
       foreach {kind path_delay} {setup max hold min} {
-        set end [worst_end [list -${rf}_from $object -path_delay $path_delay]]
+        set end [worst_end [list -${rf}_from $object -path_delay $path_delay {*}$to]]
         if {$end eq "" || [$end is_unconstrained]} {
-          puts "PORT $port $kind $rf none"
+          puts "PORT $port $clock $kind $rf none"
           continue
         }
-        set edge [$end target_clk_edge]
-        set capture [get_name [$edge clock]]
-        set data [$end data_arrival_time]
-        set latency [$end target_clk_delay]
-        set value [expr {$kind eq "setup" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
-        puts "PORT $port $kind $rf [value_ns $value] $capture [$edge transition]"
+        print_requirement $port $clock $kind $rf $end
+      }
+      if {$port in $reset_ports} {
+        foreach kind {recovery removal} {
+          set end [worst_reset_check $object $rf $clock $kind]
+          if {$end eq ""} {
+            puts "PORT $port $clock $kind $rf none"
+          } else {
+            print_requirement $port $clock $kind $rf $end
+          }
+        }
       }
     } else {
       foreach {kind path_delay} {output_max max output_min min} {
         set end [worst_end [list -${rf}_to $object -path_delay $path_delay]]
         if {$end eq ""} {
-          puts "PORT $port $kind $rf none"
+          puts "PORT $port $clock $kind $rf none"
           continue
         }
         if {![regexp {^\S+ \S+ \S+ (\S+) } [[$end path] tag] -> launch]} {
           set launch unknown
         }
-        puts "PORT $port $kind $rf [value_ns [$end data_arrival_time]] $launch"
+        puts "PORT $port $clock $kind $rf [value_ns [$end data_arrival_time]] $launch"
       }
     }
   }

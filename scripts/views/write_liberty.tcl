@@ -1,20 +1,30 @@
-# Timing model of the functional mode at one corner
+# Timing model of one mode at one corner
 
 set project_root $::env(PROJECT_ROOT)
 set source_dir $::env(VIEWS_SOURCE)
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_name RM_IHPSG13_1P_256x32_c2_bm_bist
 set final_db $source_dir/final.odb
-set model_file $views_dir/mljet_dpd_$corner.lib
+set sdc_file $project_root/flow/sdc/$mode.sdc
 set start [clock seconds]
 
 proc fail {message} {
-  puts "FAIL: liberty $::corner: $message"
+  puts "FAIL: liberty $::mode $::corner: $message"
   exit 1
 }
+
+# Name the model
+# The functional models keep the names of release 1.0, and each test mode
+# puts its name in front of the corner.
+if {$mode ni {func shift capture}} {
+  fail "unknown mode, expected func, shift or capture"
+}
+set model_name [expr {$mode eq "func" ? "mljet_dpd_$corner" : "mljet_dpd_${mode}_$corner"}]
+set model_file $views_dir/$model_name.lib
 
 # Pick the corner's views
 # Each corner runs in a session of its own. With several corners loaded,
@@ -31,7 +41,7 @@ if {![dict exists $libraries $corner]} {
   fail "unknown corner, expected one of [dict keys $libraries]"
 }
 set spef_file [dict get $spef_files $corner]
-foreach input [list {*}[dict get $libraries $corner] $final_db $spef_file] {
+foreach input [list {*}[dict get $libraries $corner] $final_db $spef_file $sdc_file] {
   if {![file isfile $input]} {
     fail "missing $input"
   }
@@ -45,13 +55,13 @@ read_db $final_db
 set ::clock_tree_built 1
 
 # Time the input port nets as the block and as the chip sees them
-# This pass runs in a session of its own, with func.sdc's drivers on the
+# This pass runs in a session of its own, with the mode's drivers on the
 # extracted nets, and prints every wire arc from an input port twice: as
 # the block times it, and with the net lumped into the pin capacitance that
 # the model will carry, which is all the chip's own driver will see.
 if {[info exists ::env(VIEWS_PORT_PASS)]} {
   read_spef $spef_file
-  read_sdc $project_root/flow/sdc/func.sdc
+  read_sdc $sdc_file
   unset_timing_derate
   set scene [sta::cmd_scene]
   proc port_wires {port} {
@@ -120,24 +130,24 @@ if {[dict size $wires] == 0} {
   fail "the port net pass gave no wire of an input port"
 }
 
-# Read the functional constraints without the input drivers
+# Read the mode's constraints without the input drivers
 # write_timing_model keeps set_driving_cell, and the buffer on every input,
 # the clock ports included, would go into every arc a second time, since the
 # chip times its own driver against the model's pin capacitance. OpenSTA
-# cannot unset a driving cell, so the command is skipped while func.sdc is
-# read.
+# cannot unset a driving cell, so the command is skipped while the mode's
+# constraints are read.
 rename ::set_driving_cell ::sdc_set_driving_cell
 proc ::set_driving_cell {args} {
   incr ::skipped_drivers
 }
 set ::skipped_drivers 0
-read_sdc $project_root/flow/sdc/func.sdc
+read_sdc $sdc_file
 rename ::set_driving_cell {}
 rename ::sdc_set_driving_cell ::set_driving_cell
 if {$::skipped_drivers == 0} {
-  fail "func.sdc set no driving cell to skip"
+  fail "$mode.sdc set no driving cell to skip"
 }
-puts "Skipped $::skipped_drivers set_driving_cell commands of func.sdc"
+puts "Skipped $::skipped_drivers set_driving_cell commands of $mode.sdc"
 foreach clock {clk_core clk_reg} {
   if {![get_property [get_clocks $clock] is_propagated]} {
     fail "$clock is not propagated"
@@ -148,7 +158,7 @@ foreach clock {clk_core clk_reg} {
 # write_timing_model sets the output loads aside and builds each
 # clock-to-output table around the pin's own load, but with parasitics
 # annotated OpenSTA keeps a net's delays from the load it first timed. With
-# func.sdc's 10 fF still in the arrivals, every table stood 10 fF times the
+# the SDC's 10 fF still in the arrivals, every table stood 10 fF times the
 # driver's slope (13 ps at slow) too high. The loads are therefore cleared
 # before the SPEF is read.
 set_load 0.0 [all_outputs]
@@ -206,7 +216,7 @@ puts "Annotated $annotated input port wires"
 file mkdir $views_dir
 set raw_file $model_file.raw
 file delete $model_file $raw_file
-write_timing_model -library_name mljet_dpd_$corner -cell_name mljet_dpd $raw_file
+write_timing_model -library_name $model_name -cell_name mljet_dpd $raw_file
 if {![file isfile $raw_file] || [file size $raw_file] == 0} {
   fail "write_timing_model wrote nothing to $raw_file"
 }

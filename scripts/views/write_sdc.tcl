@@ -16,8 +16,8 @@ proc fail {message} {
   exit 1
 }
 
-if {$mode ni {func shift}} {
-  fail "unknown mode, expected func or shift"
+if {$mode ni {func shift capture}} {
+  fail "unknown mode, expected func, shift or capture"
 }
 set corners {slow typ fast}
 set libraries [dict create \

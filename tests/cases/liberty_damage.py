@@ -107,6 +107,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write damaged copies of a timing model")
     parser.add_argument("--model", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--mode", default="func", choices=("func", "shift", "capture"))
     arguments = parser.parse_args()
     model = Path(arguments.model)
     if not model.is_file():
@@ -114,6 +115,22 @@ def main():
     text = model.read_text()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
+
+    # Raise every clock-to-output table from clk_reg by 15 ps in shift
+    # The register port outputs and scan_out[7] are then optimistic for hold.
+    if arguments.mode == "shift":
+        damaged, raised = raise_clock_to_output(text, "clk_reg", 0.015)
+        (out / "shift_late_clock_to_output.lib").write_text(damaged)
+        print(f"Wrote {out / 'shift_late_clock_to_output.lib'}: {raised} clock-to-output tables from clk_reg "
+              f"15 ps late")
+        return 0
+
+    # Drop the removal arc of the core reset in capture
+    if arguments.mode == "capture":
+        damaged = drop_arc(text, "rst_core_n", "hold_rising")
+        (out / "capture_no_removal.lib").write_text(damaged)
+        print(f"Wrote {out / 'capture_no_removal.lib'}: no removal arc on rst_core_n")
+        return 0
 
     # Drop the setup arc of a sampled receive input
     damaged = drop_arc(text, "rx_q[15]", "setup_rising")
