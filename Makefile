@@ -4,6 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/mljet_dpd.toml
 ECO_CONFIG := signoff/mljet_dpd_trunk_eco.toml
 REGPORT_CONFIG := signoff/mljet_dpd_regport_eco.toml
+DFT_CONFIG := signoff/mljet_dpd_dft_eco.toml
 
 .PHONY: all ci model-test cases-check bench mutants coverage early signoff clean
 
@@ -24,6 +25,11 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
+# The released database is the test-mode ECO's, and a plain make views
+# writes its views
+RELEASE_SOURCE := $(abspath build/dft/final)
+VIEWS_SOURCE ?= $(RELEASE_SOURCE)
+
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/converter_pins.mk
@@ -33,6 +39,7 @@ include eco/trunk_eco.mk
 include tb/bench.mk
 include eco/regport_eco.mk
 include eco/regport/bench.mk
+include eco/dft_eco.mk
 
 # Own checks of what the sign-off command does not measure
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-audit check-audit-bad \
@@ -40,13 +47,13 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad chec
   check-resets check-resets-bad regport-sweeps-rtl regport-sweeps-netlist regport-sweeps-frozen \
   regport-mutants regport-mutants-bad
 
-# The released database is the register port ECO's
-RELEASE_DB := $(REGPORT_BUILD)/final/final.odb
-RELEASE_STEM := $(REGPORT_BUILD)/final/final
-RELEASE_CHECKS := SCAN_DB=$(RELEASE_DB) SCAN_CHAIN_REPORT=$(REGPORT_BUILD)/scan_chains.txt AUDIT_DB=$(RELEASE_DB) CLOCK_DB=$(RELEASE_DB) \
+# The released database is the test-mode ECO's
+RELEASE_DB := $(DFT_BUILD)/final/final.odb
+RELEASE_STEM := $(DFT_BUILD)/final/final
+RELEASE_CHECKS := SCAN_DB=$(RELEASE_DB) SCAN_CHAIN_REPORT=$(DFT_BUILD)/scan_chains.txt AUDIT_DB=$(RELEASE_DB) CLOCK_DB=$(RELEASE_DB) \
   CLOCK_SPEF=$(RELEASE_STEM).spef RESET_DB=$(RELEASE_DB) RESET_SPEF_STEM=$(RELEASE_STEM) \
-  CONVERTER_DB=$(RELEASE_DB) CONVERTER_SPEF=$(RELEASE_STEM).spef VIEWS_SOURCE=$(REGPORT_BUILD)/final \
-  FOUR_STATE_NETLIST=$(RELEASE_STEM).v
+  CONVERTER_DB=$(RELEASE_DB) CONVERTER_SPEF=$(RELEASE_STEM).spef VIEWS_SOURCE=$(DFT_BUILD)/final \
+  FOUR_STATE_NETLIST=$(RELEASE_STEM).v SCAN_DEF=$(abspath build/views/mljet_dpd.scandef)
 
 # Hand-off views and their checks
 .PHONY: views check-views reports check-clocks-release
@@ -55,7 +62,7 @@ check-views: check-views-lef check-views-lef-bad check-views-timing check-views-
   check-converter-pins check-converter-pins-bad
 
 # Placement picture by unit, classes of the worst paths and the ECO's records
-reports: unit-image path-classes path-classes-bad eco-causes eco-images check-clocks-release regport-images
+reports: unit-image path-classes path-classes-bad eco-causes eco-images check-clocks-release regport-images dft-images
 
 # Clock figures of the release 1.0 database, for comparison
 check-clocks-release:
@@ -63,11 +70,12 @@ check-clocks-release:
 	  CLOCK_DB=$(FLOW_BUILD)/final/final.odb CLOCK_SPEF=$(FLOW_BUILD)/final/final.spef
 
 # Rebuild every result from a clean checkout, then sign off
-# The configurations of releases 1.0, 1.1 and 1.2 run beside the project's
-# own checks and the views, which all read the 1.2 database. Every part runs even when another fails,
+# The configurations of releases 1.0 to 1.3 run beside the project's own
+# checks and the views, which all read the 1.3 database. Every part runs even when another fails,
 # and the target fails at the end if any part did.
-SIGNOFF_RUNS := mljet_dpd:$(CONFIG) mljet_dpd_trunk_eco:$(ECO_CONFIG) mljet_dpd_regport_eco:$(REGPORT_CONFIG)
-signoff: flow-final eco-final regport-final
+SIGNOFF_RUNS := mljet_dpd:$(CONFIG) mljet_dpd_trunk_eco:$(ECO_CONFIG) mljet_dpd_regport_eco:$(REGPORT_CONFIG) \
+  mljet_dpd_dft_eco:$(DFT_CONFIG)
+signoff: flow-final eco-final regport-final dft-final
 	@mkdir -p build/signoff; \
 	for entry in $(SIGNOFF_RUNS); do \
 	  name=$${entry%%:*}; config=$${entry#*:}; \
@@ -75,7 +83,7 @@ signoff: flow-final eco-final regport-final
 	    echo $$? > build/signoff/$$name.status) & \
 	done; \
 	status=0; \
-	CHECK_DB=$(RELEASE_DB) FINAL_DB=$(RELEASE_DB) $(MAKE) -k $(OWN_CHECKS) $(RELEASE_CHECKS) 2>&1 \
+	CHECK_DB=$(RELEASE_DB) FINAL_DB=$(RELEASE_DB) $(MAKE) -k views-timing-scandef $(OWN_CHECKS) $(RELEASE_CHECKS) 2>&1 \
 	  | tee build/own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) -k check-views reports $(RELEASE_CHECKS) 2>&1 | tee build/views.log; \
@@ -91,7 +99,7 @@ signoff: flow-final eco-final regport-final
 # Everything that CI runs on a landing
 ci: model-test regport-rtl
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	signoff run $(REGPORT_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_regport
+	signoff run $(DFT_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_dft
 	$(MAKE) regport-mutants
 	$(MAKE) ci-flow
 
