@@ -34,7 +34,7 @@ $(DFT_BUILD)/gds.inputs: FORCE
 $(DFT_BUILD)/final/final.odb: $(DFT_BUILD)/eco.inputs $(REGPORT_BUILD)/final/final.odb
 	mkdir -p $(DFT_BUILD)/reports $(DFT_BUILD)/logs
 	rm -f $(DFT_BUILD)/dft_neighbours.txt
-	for attempt in 1 2 3 4 5 6; do \
+	for attempt in 1 2 3 4 5 6 7 8 9 10; do \
 	  rm -rf $(DFT_BUILD)/final $(DFT_BUILD)/reports/regport_check_drc.rpt; \
 	  SCAN_CHAIN_START=$(REGPORT_BUILD)/scan_chains.txt DFT_TAILS=$(DFT_TAILS) DFT_HOLD=$(DFT_HOLD) \
 	    DFT_NEIGHBOURS=$(DFT_BUILD)/dft_neighbours.txt $(DFT_RUN) dft_edit_$$attempt $(ECO_SCRIPTS)/dft_edit.tcl || exit 1; \
@@ -50,7 +50,7 @@ $(DFT_BUILD)/final/final.odb: $(DFT_BUILD)/eco.inputs $(REGPORT_BUILD)/final/fin
 	    markers=$(DFT_BUILD)/reports/regport_drc.rpt; \
 	  fi; \
 	  rm -f $@; \
-	  if [ $$attempt = 6 ]; then echo "The ECO's nets had markers in six attempts"; exit 1; fi; \
+	  if [ $$attempt = 10 ]; then echo "The ECO's nets had markers in ten attempts"; exit 1; fi; \
 	  grep -o 'net:[^ ]*' $$markers | sed 's/^net://' | sort -u \
 	    | grep -v -x -F -f $(DFT_BUILD)/regport_nets.txt >> $(DFT_BUILD)/dft_neighbours.txt || true; \
 	done

@@ -65,11 +65,10 @@ reason = "the clk_reg reset clears the two enable flops at once; they feed only 
 start = "build/regport/final/final.odb"
 keep = ["pins", "outline", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["u_core_reset/capture_hold"]
-reason = "the ECO re-stitches the tails of scan chains 0 and 7, adds one named hold buffer in front of the core reset synchronizer's first stage over fill, and routes on Metal2 to Metal5 only the eight nets that the change touches and the six held neighbour nets that the router had to move aside"
+reason = "the ECO re-stitches the tails of scan chains 0, 5 and 7, adds one named hold buffer in front of the core reset synchronizer's first stage over fill, and routes on Metal2 to Metal5 only the eleven nets that the change touches and the nine held neighbour nets that the router had to move aside"
 
-# The named hold buffer, whose fill the command does not count, the eight
-# touched nets and six neighbours
+# The named hold buffer, whose fill the command does not count, the eleven
+# touched nets and nine neighbours
 [[goal]]
 figure = "cells_added"
 max = 1
@@ -88,4 +87,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 20
