@@ -65,9 +65,14 @@ $(DFT_BUILD)/final/final.gds: $(DFT_BUILD)/gds.inputs $(DFT_BUILD)/final/final.o
 .PHONY: dft-final dft-images
 dft-final: $(DFT_BUILD)/final/final.gds
 
-# The changed chain tails before and after
+# The new chain tails before and after, one picture pair for each chain
+DFT_CHAINS := $(shell awk '!/^\s*(\#|$$)/ {print $$1}' $(DFT_TAILS))
 dft-images: $(DFT_BUILD)/final/final.odb
-	$(foreach stage,before after,QT_QPA_PLATFORM=offscreen IMAGE_NETS=$(DFT_BUILD)/regport_nets.txt \
+	IMAGE_DB=$(DFT_BUILD)/final/final.odb DFT_TAILS=$(DFT_TAILS) FRAME_DIR=$(DFT_BUILD)/reports \
+	  openroad -no_init -no_splash -exit -threads 1 $(ECO_SCRIPTS)/dft_frames.tcl
+	$(foreach chain,$(DFT_CHAINS),$(foreach stage,before after,QT_QPA_PLATFORM=offscreen \
+	  IMAGE_NETS=$(DFT_BUILD)/regport_nets.txt \
 	  IMAGE_DB=$(if $(filter before,$(stage)),$(DFT_START),$(DFT_BUILD)/final)/final.odb \
-	  IMAGE_FRAME=$(DFT_BUILD)/reports/dft_frame.txt IMAGE_FILE=$(DFT_BUILD)/reports/dft_$(stage).png \
-	  openroad -no_init -no_splash -exit -threads 1 $(ECO_SCRIPTS)/regport_image.tcl &&) true
+	  IMAGE_FRAME=$(DFT_BUILD)/reports/dft_frame_$(chain).txt \
+	  IMAGE_FILE=$(DFT_BUILD)/reports/dft_chain$(chain)_$(stage).png \
+	  openroad -no_init -no_splash -exit -threads 1 $(ECO_SCRIPTS)/regport_image.tcl &&)) true
