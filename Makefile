@@ -70,24 +70,35 @@ check-clocks-release:
 	  CLOCK_DB=$(FLOW_BUILD)/final/final.odb CLOCK_SPEF=$(FLOW_BUILD)/final/final.spef
 
 # Rebuild every result from a clean checkout, then sign off
-# The configurations of releases 1.0 to 1.3 run beside the project's own
-# checks and the views, which all read the 1.3 database. Every part runs even when another fails,
-# and the target fails at the end if any part did.
-SIGNOFF_RUNS := mljet_dpd:$(CONFIG) mljet_dpd_trunk_eco:$(ECO_CONFIG) mljet_dpd_regport_eco:$(REGPORT_CONFIG) \
-  mljet_dpd_dft_eco:$(DFT_CONFIG)
-signoff: flow-final eco-final regport-final dft-final
-	@mkdir -p build/signoff; \
-	for entry in $(SIGNOFF_RUNS); do \
+# The configurations of releases 1.0 to 1.3 run in two waves of two, the
+# first beside the project's own checks and the views, which all read the 1.3
+# database. With all four beside the checks the cores were oversubscribed,
+# and in run 23 the RTL check of one configuration fell back to a second
+# comparison that failed, although the same netlist passes it alone.
+# Every part runs even when another fails, and the target fails at the end if
+# any part did.
+SIGNOFF_WAVE_1 := mljet_dpd_dft_eco:$(DFT_CONFIG) mljet_dpd_trunk_eco:$(ECO_CONFIG)
+SIGNOFF_WAVE_2 := mljet_dpd_regport_eco:$(REGPORT_CONFIG) mljet_dpd:$(CONFIG)
+SIGNOFF_RUNS := $(SIGNOFF_WAVE_1) $(SIGNOFF_WAVE_2)
+define signoff_wave
+	for entry in $(1); do \
 	  name=$${entry%%:*}; config=$${entry#*:}; \
 	  (signoff run $$config -j 4 --out build/signoff/$$name > build/signoff/$$name.log 2>&1; \
 	    echo $$? > build/signoff/$$name.status) & \
-	done; \
+	done
+endef
+
+signoff: flow-final eco-final regport-final dft-final
+	@mkdir -p build/signoff; \
+	$(call signoff_wave,$(SIGNOFF_WAVE_1)); \
 	status=0; \
 	CHECK_DB=$(RELEASE_DB) FINAL_DB=$(RELEASE_DB) $(MAKE) -k views-timing-scandef $(OWN_CHECKS) $(RELEASE_CHECKS) 2>&1 \
 	  | tee build/own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) -k check-views reports $(RELEASE_CHECKS) 2>&1 | tee build/views.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	wait; \
+	$(call signoff_wave,$(SIGNOFF_WAVE_2)); \
 	wait; \
 	for entry in $(SIGNOFF_RUNS); do \
 	  name=$${entry%%:*}; tail -n 40 build/signoff/$$name.log; \

@@ -8,27 +8,27 @@ next to it. The block runs from ``clk_core`` (7.29 ns) and, for its register
 port, from ``clk_reg`` (20 ns). It takes VDD and VSS at 1.2 V on TopMetal1
 straps, and you can route over it on TopMetal2 and on reserved Metal5 tracks.
 
-This guide describes release 1.2. The block and its hand-off views come from
-the register port ECO's final database in ``build/regport/final``, which
-``make regport-final`` makes from the release 1.1 database that
-``make eco-final`` makes from the release 1.0 database, which
-``make flow-final`` rebuilds. Release 1.1 rerouted nine clock trunk nets, and
-release 1.2 adds two flops and three gates inside the register port and
-routes the ten nets that they touch, so pins and supply straps are those of
-release 1.0. Flow run 21 built all three databases from an empty build
-folder in one ``make signoff``, and the figures below are its own, on the 1.2
-database, from the project's own checks and the sign-off run of the 1.2
-configuration (``signoff/mljet_dpd_regport_eco.toml``), whose verdict is the
-last line of ``build/signoff/mljet_dpd_regport_eco.log``, unless a figure
-names another run. The project's
-manufacturability audit passes on the release 1.2 database with 0 in every
-count. This guide does not state whether the block is released, because the
+This guide describes release 1.3. The block and its hand-off views come from
+the test-mode ECO's final database in ``build/dft/final``, which
+``make dft-final`` makes from the release 1.2 database. That one comes from
+the release 1.1 database by ``make regport-final``, 1.1 from the release 1.0
+database by ``make eco-final``, and 1.0 from ``make flow-final``. Release 1.1
+rerouted nine clock trunk nets, release 1.2 added two flops and three gates
+inside the register port, and release 1.3 re-stitches the ends of three scan
+chains and adds one buffer in front of the core reset synchronizer, so pins
+and supply straps are those of release 1.0. Flow run 23 built all four
+databases from an empty build folder in one ``make signoff``, and the figures
+below are its own, on the 1.3 database, from the project's own checks and the
+sign-off run of the 1.3 configuration (``signoff/mljet_dpd_dft_eco.toml``),
+whose verdict is the last line of ``build/signoff/mljet_dpd_dft_eco.log``,
+unless a figure names another run. The project's manufacturability audit
+passes on the release 1.3 database with 0 in every count. This guide does not state whether the block is released, because the
 README does.
 
 Outline
 -------
 
-In release 1.2 the die is the bounding box of the L, 1950.72 x 1500.66 µm,
+In release 1.3 the die is the bounding box of the L, 1950.72 x 1500.66 µm,
 with its origin at the lower-left corner. The notch is 975.36 x 748.44 µm and
 reaches from (975.36, 752.22) to the upper-right corner of the die. The
 abstract has no shape in the notch, so you may place and route there freely.
@@ -58,8 +58,8 @@ Every signal pin is 0.24 µm wide and reaches 1 µm into the block from its
 edge. Pins on vertical edges are on Metal3 and pins on horizontal edges on
 Metal4, on the notch edges as well. The abstract leaves a gap of the layer's
 minimum spacing around each pin, so a minimum-width wire can reach it. The
-positions below are the pin centres of flow run 21, which are those of
-releases 1.0 and 1.1.
+positions below are the pin centres of flow run 23, which are those of
+releases 1.0 to 1.2.
 
 ==============================  ============  =======  ======================
 Ports                           Edge          Layer    Position (µm)
@@ -75,7 +75,7 @@ Ports                           Edge          Layer    Position (µm)
 ``clk_core``, ``rst_core_n``    south         Metal4   x = 819.36 and 824.16
 ==============================  ============  =======  ======================
 
-In release 1.2 the pins of every bus follow their index along the edge. Each
+In release 1.3 the pins of every bus follow their index along the edge. Each
 data interface starts with its ``valid`` pin, followed by the ``i`` bits and
 then the ``q`` bits, each from bit 0 upward, counted from the lower end of a
 vertical edge and from the west end of a horizontal edge. On the south edge
@@ -94,7 +94,7 @@ The port budgets in ``flow/sdc/func.sdc`` count from the clock edge as it
 arrives at the block's registers, not from the clock pin. The constraints use
 the sign-off command's port budget procedure (``at_mean_arrival``), which
 takes as reference the flop whose clock arrival lies nearest the mean over
-all flops of that clock. In the sign-off run on flow run 21 the mean arrival
+all flops of that clock. In the sign-off run on flow run 23 the mean arrival
 behind each clock pin was:
 
 =========  ==========  =========  ==========
@@ -121,8 +121,8 @@ output. A weaker driver or a larger load comes out of your share. The timing
 models among the hand-off views carry the same timing as arcs from the clock
 pins, so you need no offset when you time with them.
 
-The slack columns give the margin at the pins in the sign-off run of the 1.2
-configuration on flow run 21 (``scripts/port_slack_table.py`` writes them from
+The slack columns give the margin at the pins in the sign-off run of the 1.3
+configuration on flow run 23 (``scripts/port_slack_table.py`` writes them from
 its timing), setup at the slow corner and hold at the fast corner. Setup slack is
 time that you may add to the budget. Hold slack is how much earlier an input
 may change, or how much hold your capturing flop may need beyond its own path.
@@ -137,20 +137,22 @@ Ports                                    Clock     Direction  Budget  Block's  S
 ``itp_out_*``                            clk_core  out        3.6     3.47     2.263        0.193
 ``dac_*``                                clk_core  out        2.6     4.47     3.818        0.142
 ``obs_*``                                clk_core  in         2.6     4.47     1.914        0.146
-``reg_we``, ``reg_addr``, ``reg_wdata``  clk_reg   in         10.0    9.78     8.488        0.128
-``reg_ack``, ``reg_rdata``               clk_reg   out        10.0    9.78     9.084        0.139
+``reg_we``, ``reg_addr``, ``reg_wdata``  clk_reg   in         10.0    9.78     8.487        0.128
+``reg_ack``, ``reg_rdata``               clk_reg   out        10.0    9.78     9.106        0.139
 ``scan_in[6:0]``                         clk_core  in         2.0     5.07     3.602        0.062
 ``scan_out[6:0]``                        clk_core  out        2.0     5.07     3.742        0.226
 ``scan_in[7]``                           clk_reg   in         2.0     17.78    17.260       0.072
-``scan_out[7]``                          clk_reg   out        2.0     17.78    16.833       0.236
+``scan_out[7]``                          clk_reg   out        2.0     17.78    17.115       0.171
 =======================================  ========  =========  ======  =======  ===========  ==========
 
 ``reg_req``, ``rst_core_n`` and ``rst_reg_n`` are asynchronous and need no
 timing relation to either clock. Each passes a two-flop synchronizer, and the
 constraints only bound the delay from the pin to the first flop to one core
-period (7.29 ns), with no hold check. In the sign-off run on flow run 21 the
-worst slack on that bound was 6.269 ns for ``reg_req`` and 4.576 ns for the
-resets, both at the slow corner. The register handshake itself is given in
+period (7.29 ns), with no hold check. In the sign-off run on flow run 23 the
+worst slack on that bound was 6.269 ns for ``reg_req`` and 4.473 ns for the
+resets, both at the slow corner. The reset figure is 0.103 ns below that of
+release 1.2, because of the buffer that release 1.3 puts in front of the core
+reset synchronizer's first stage. The register handshake itself is given in
 the Mljet-DPD interface (Register handshake). It needs ``clk_core`` to run at
 least as fast as ``clk_reg``.
 
@@ -160,8 +162,8 @@ Converter interface
 The DAC bus leaves 33 flops (sg13g2_sdfrbpq_1) through one sg13g2_buf_4 each,
 and the observation bus enters the block on the notch's south edge. Converter
 pin order gives the timing of the DAC bus of flow run 19 (which
-``make check-converter-pins`` found unchanged on the 1.2 database of flow
-run 21) from the ``clk_core``
+``make check-converter-pins`` found unchanged on the 1.3 database of flow
+run 23) from the ``clk_core``
 pin, with the 0.95 and 1.05 derates of the constraints and the driving cell on
 the clock input:
 
@@ -181,16 +183,16 @@ At the slow corner the DAC bus has settled 2.890 ns after a rising edge at the
 Clocks
 ------
 
-In flow run 21 ``clk_core`` drives 5,143 clock pins, the 5,135 core flops and
+In flow run 23 ``clk_core`` drives 5,143 clock pins, the 5,135 core flops and
 the eight SRAMs. Its targets are an insertion delay of at most 2.7 ns and a
 skew of at most 0.6 ns at every corner, because the converter interface
 samples the DAC bus on this clock. ``clk_reg`` drives the 85 flops of the
 register port's own side and stays local to the south edge. Clock nets are
 held to transitions of 0.22 ns, and the worst clock pin saw 47.6 ps at the
-typical corner in the sign-off run on flow run 21.
+typical corner in the sign-off run on flow run 23.
 
-The project's own clock check (``make check-clocks`` on the 1.2 database of
-flow run 21) measures the latest arrival of each clock at its register and
+The project's own clock check (``make check-clocks`` on the 1.3 database of
+flow run 23) measures the latest arrival of each clock at its register and
 SRAM clock pins, and the skew as the spread of those late arrivals:
 
 =======  ====================  ===============  ====================  ===============
@@ -208,7 +210,7 @@ own measure. At each of the 178 registers at the ports of ``clk_core`` the
 clock arrives within 0.189 ns of the mean at the slow corner, 0.119 ns at
 typical and 0.073 ns at fast.
 
-Release 1.2 takes both clocks at any ratio and phase that the interface
+Releases 1.2 and 1.3 take both clocks at any ratio and phase that the interface
 allows, also ``clk_core`` at the ``clk_reg`` period with the edges together.
 Releases 1.0 and 1.1 do not: with that clocking a register read that follows a
 register-port reset in the middle of a transfer can return a stale word, so
@@ -218,7 +220,7 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps, which run from south to
-north. The straps below are those of flow run 21, which the ECOs left as they were. VDD and VSS straps
+north. The straps below are those of flow run 23, which the ECOs left as they were. VDD and VSS straps
 alternate 37.8 µm apart.
 
 =====  ======  =========================  ==========  ==========
@@ -245,7 +247,7 @@ feed the straps at least at those points. Feeding through TopVia2 elsewhere
 along a strap is possible, because each strap is a pin over its full length,
 but it was not analysed.
 
-The sign-off run on flow run 21 measured the static drop with ideal supplies
+The sign-off run on flow run 23 measured the static drop with ideal supplies
 at those points and the activity of the bench workload at the typical corner:
 
 =====  ====================  ============  ========================
@@ -333,49 +335,127 @@ Scan
 
 Every flop is a scan flop, stitched into eight chains by placement. No chain
 changes clock. The clock gates take ``scan_en`` as their test enable, and with
-``scan_mode`` high the reset pins drive the internal resets directly. The
-chain lengths are those of the chain report of flow run 21, which the
-register port ECO updated for its two flops in chain 0, and which
-``make check-scan`` found to match the netlist of the 1.2 database. The same
-check shifted patterns through every chain of that netlist in simulation.
+``scan_mode`` high the reset pins drive the internal resets directly. In
+release 1.3 chains 0, 5 and 7 end on a control flop that their own domain's
+reset clears, so every ``scan_out`` is known after reset in functional
+operation. The chain report of the 1.3 ECO and the SCANDEF among the views
+give the order, and ``make check-scan`` found both to match the netlist of the
+1.3 database of flow run 23 and shifted patterns through every chain of it in
+simulation.
 
-=======  ========  =====  ===============  ================
-Chain    Clock     Flops  Input            Output
-=======  ========  =====  ===============  ================
-0        clk_core  736    ``scan_in[0]``   ``scan_out[0]``
-1        clk_core  734    ``scan_in[1]``   ``scan_out[1]``
-2 to 6   clk_core  733    ``scan_in[2]``   ``scan_out[2]``
-                          to               to
-                          ``scan_in[6]``   ``scan_out[6]``
-7        clk_reg   85     ``scan_in[7]``   ``scan_out[7]``
-=======  ========  =====  ===============  ================
+=======  ========  =====  ===============  ================  ================================
+Chain    Clock     Flops  Input            Output            Last flop
+=======  ========  =====  ===============  ================  ================================
+0        clk_core  736    ``scan_in[0]``   ``scan_out[0]``   ``u_capture/skip_count[2]``
+1        clk_core  734    ``scan_in[1]``   ``scan_out[1]``   ``u_canceller/line_q[62]``
+2        clk_core  733    ``scan_in[2]``   ``scan_out[2]``   ``u_canceller/g_lane[0].u_lane/weight_i[145]``
+3        clk_core  733    ``scan_in[3]``   ``scan_out[3]``   ``u_canceller/g_lane[0].u_lane/weight_q[172]``
+4        clk_core  733    ``scan_in[4]``   ``scan_out[4]``   ``u_canceller/g_lane[0].u_lane/weight_q[203]``
+5        clk_core  733    ``scan_in[5]``   ``scan_out[5]``   ``u_canceller/queue_valid[1]``
+6        clk_core  733    ``scan_in[6]``   ``scan_out[6]``   ``u_predistorter/x_q[3]``
+7        clk_reg   85     ``scan_in[7]``   ``scan_out[7]``   ``u_regport/reg_ack``
+=======  ========  =====  ===============  ================  ================================
 
 The 5,220 flops take 736 shift cycles to load. In functional operation hold
 ``scan_mode`` and ``scan_en`` at 0. Each ``scan_out`` then follows the last
-flop of its chain, which is a functional flop, and ``scan_in`` is ignored.
+flop of its chain, and ``scan_in`` is ignored.
 
-For shift, drive ``scan_mode`` and ``scan_en`` high and both clocks at 40 ns
-(25 MHz) from the tester, and hold both reset pins inactive. In
-``flow/sdc/shift.sdc`` every data and scan port has a budget of 10 ns (minimum
-0 ns) against the mean arrival of its clock, which leaves the block 29.78 ns.
-The sign-off run on flow run 21 had at least 27.062 ns of setup slack at any
-port in shift at the slow corner, and 0.062 ns of hold slack on the scan inputs
-at the fast corner. Neither mode times the capture cycle (``scan_mode`` high and
-``scan_en`` low) on its own. Its data paths are those of the functional mode,
-timed at 7.29 ns.
+Test protocol
+~~~~~~~~~~~~~
+
+Your tester runs a 40 ns cycle (25 MHz). Both clocks rise at the start of a
+cycle and fall at its middle. Change every input at most once in a cycle,
+inside a 10 ns window that opens when the clock edge reaches the block's
+registers, at the mean arrival that each constraint file of the views notes
+at its top, and strobe every output in the last 10 ns of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``scan_mode``
+     - ``scan_en``
+     - ``rst_core_n``
+     - ``rst_reg_n``
+     - ``clk_core``
+     - ``clk_reg``
+   * - Shift
+     - 1
+     - 1
+     - 1
+     - 1
+     - one pulse
+     - one pulse
+   * - Dead
+     - 1
+     - may change
+     - may change
+     - may change
+     - low
+     - low
+   * - Capture, core
+     - 1
+     - 0
+     - held
+     - held
+     - one pulse
+     - low
+   * - Capture, register port
+     - 1
+     - 0
+     - held
+     - held
+     - low
+     - one pulse
+
+A pattern is shifted in, ``scan_en`` falls in a dead cycle, one or more
+capture cycles follow with dead cycles between them as needed, and
+``scan_en`` rises in a dead cycle before the next shift, which unloads the
+responses. Every capture cycle of a pattern pulses the same clock. The two
+domains meet only at the register port's asynchronous crossings, so with one
+clock per pattern those crossings are masked and need no timing as
+synchronous paths, and your pattern generator must treat them so. The reset
+pins may change only in dead cycles, stay asserted for at least one whole
+cycle, and no output is strobed in a cycle in which they change. Set and
+clear ``scan_mode`` only with both clocks stopped and both resets asserted,
+and keep both resets asserted for three edges of each clock after clearing
+it. The SRAMs are clocked in shift and capture with shifting inputs, so
+their outputs are unknown in test and must be masked.
+
+Never pulse both clocks in one cycle or in the capture cycles of one
+pattern, never change ``scan_en`` or a reset pin in a cycle in which a clock
+pulses, and never change ``scan_mode`` while a clock runs or a reset is
+inactive.
+
+Each mode has its own constraint file, and every data, scan and reset port
+has the tester's budget of 10 ns (minimum 0 ns) against the mean arrival of
+its clock in both test modes, which leaves the block 29.78 ns:
+
+=========  ==================================  ================================  ========================
+Mode       ``scan_mode``, ``scan_en``           Clocks                            Constraints
+=========  ==================================  ================================  ========================
+shift      1, 1                                both at 40 ns, pulsed together    ``flow/sdc/shift.sdc``
+capture    1, 0                                both at 40 ns, one per pattern    ``flow/sdc/capture.sdc``
+=========  ==================================  ================================  ========================
+
+In capture the reset pins carry the tester's budget against both clocks, so
+their recovery and removal are timed at every flop that they clear. The
+sign-off run of the 1.3 configuration on flow run 23 had at least 25.814 ns of setup slack in capture and 27.062 ns in shift at the
+slow corner, and 0.031 ns of hold slack in both at the fast corner. The reset
+pins' worst removal slack in capture was 0.147 ns at the fast corner.
+``scan_en`` is held constant in both test modes, so no mode times its own
+paths. The ECO's report times it as an input in a dead cycle against the
+next edge: it settles with 25.25 ns to spare at the slow corner.
 
 Hand-off views
 --------------
 
-``make signoff`` writes the views into ``build/views`` from the 1.2
-database, by setting ``VIEWS_SOURCE`` to ``build/regport/final``. Note that a
-plain ``make views`` still reads ``$(FLOW_BUILD)/final``, the release 1.0
-database (``FLOW_BUILD`` is ``build/flow``), so give it
-``VIEWS_SOURCE=build/regport/final`` when you rebuild the views of release
-1.2. The folder must hold ``final.odb``,
-``final.def``, ``final.gds`` and the extracted parasitics ``final.spef``,
-``final_slow.spef`` and ``final_fast.spef``, so you can write and check the
-views of any database without the flow's build folder. Set ``VIEWS_DIR`` as
+``make views`` writes the views into ``build/views`` from the released 1.3
+database in ``build/dft/final``, and so does ``make signoff``. To write the
+views of another database, give ``VIEWS_SOURCE`` its folder, which must hold
+``final.odb``, ``final.def``, ``final.gds`` and the extracted parasitics
+``final.spef``, ``final_slow.spef`` and ``final_fast.spef``, so you can write
+and check the views of any database without the flow's build folder. Set ``VIEWS_DIR`` as
 well to keep its views apart.
 
 .. list-table::
@@ -399,9 +479,18 @@ well to keep its views apart.
        ``mljet_dpd_fast.spef``
      - Parasitics of each corner as extracted. The slow and fast views are the
        nominal extraction with its capacitance times 1.12 and 0.88
-   * - ``mljet_dpd_func.sdc``, ``mljet_dpd_shift.sdc``
+   * - ``mljet_dpd_shift_slow.lib``, ``mljet_dpd_shift_fast.lib``,
+       ``mljet_dpd_capture_slow.lib``, ``mljet_dpd_capture_fast.lib``
+     - Timing models of the scan shift and capture modes at the slow and fast
+       corners, one for each mode and corner
+   * - ``mljet_dpd_func.sdc``, ``mljet_dpd_shift.sdc``,
+       ``mljet_dpd_capture.sdc``
      - Boundary constraints of each mode, self-contained, with the mean clock
        arrivals and the reference register noted at the top
+   * - ``mljet_dpd.scandef``
+     - The eight scan chains in DEF ``SCANCHAINS`` syntax: each chain's scan
+       input and output ports, clock, length and flops in shift order with
+       their scan input and output pins
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C of the
 standard cells. The SRAM's fast view is characterized at fast_1p32V_m55C and is
@@ -420,14 +509,20 @@ read with the fast corner.
   without a warning.
 * Layer 189/4 of the GDS holds exactly the L polygon.
 * The setup, hold and clock-to-output figures of each timing model agree with
-  the block's own timing within 5 ps at all 259 data, register and scan ports.
-  No hold requirement of the model is lower, and no clock-to-output higher,
-  than the block's by more than 2 ps, since either would hide a hold miss at
-  the chip.
+  the block's own timing in its mode within 5 ps at all 259 data, register
+  and scan ports, and in capture also at ``reg_req`` and the reset pins, whose
+  recovery and removal the model's setup and hold arcs must cover. No hold
+  requirement of the model is lower, and no clock-to-output higher, than the
+  block's by more than 2 ps, since either would hide a hold miss at the chip.
 * Each constraint file stands alone, reads on the netlist view without a
-  warning, propagates both clocks and budgets every data port.
+  warning, propagates both clocks and budgets every data port. The capture
+  file holds ``scan_en`` at 0 and gives each reset pin a budget on both
+  clocks.
+* ``make check-scan`` holds the SCANDEF to the chains that it traces in the
+  database's netlist: chain by chain, the ports, clock, length and every flop
+  in order.
 
-The sign-off run on flow run 21 treated the SRAMs as the kit's black boxes in
+The sign-off run on flow run 23 treated the SRAMs as the kit's black boxes in
 DRC and LVS, and it did not check density.
 
 Timing models
@@ -506,6 +601,8 @@ slow, on the setup requirement of ``obs_valid``. The ECO raised the setup
 requirements of the ``obs`` inputs by up to 12 ps, because their capture flops
 are clocked through ``clknet_1_0_1_u_capture/gated_clk_regs``, one of the
 rerouted nets. Use only the models of the release that you integrate. The
-1.2 models are written from the 1.2 database in the same way, and in flow
-run 21 ``make check-views`` held them to the 1.2 block within 5 ps, with no
-figure optimistic for hold by more than 2 ps.
+1.3 models are written from the 1.3 database in the same way, and in flow
+run 23 ``make check-views`` held them to the 1.3 block within 5 ps, with no
+figure optimistic for hold by more than 2 ps, in the functional mode at
+three corners and in the shift and capture modes at the slow and fast
+corners (largest difference 3.5 ps, most optimistic for hold 0.3 ps).

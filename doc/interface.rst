@@ -137,6 +137,12 @@ Ports
      -
      - Scan chain outputs, 0 in the RTL before the chains are stitched
 
+In functional operation each ``scan_out`` follows the last flip-flop of its
+chain. From release 1.3 that flip-flop is one that its domain's reset clears,
+so every ``scan_out`` is known after reset. Scan shift
+and capture follow the test protocol of the specification (Scan, Test
+protocol).
+
 Every sample is a pair of 16-bit two's complement words. An input is sampled on
 the rising edge of ``clk_core`` at which its valid strobe is high. An output
 strobe is high for exactly one cycle for each sample, and the output words hold

@@ -381,7 +381,7 @@ Clocks and modes
    * - Clock
      - Port
      - Period in func
-     - Period in shift
+     - Period in shift and capture
      - Domain
    * - ``clk_core``
      - ``clk_core``
@@ -395,12 +395,14 @@ Clocks and modes
      - register port handshake
 
 In mode func, ``scan_mode`` and ``scan_en`` are 0. In mode shift both are 1.
-Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns in both modes. Setup
-is timed at the slow corner (1.08 V, 125 C), hold at the slow and fast corners.
-Port budgets count from the mean clock arrival at the registers. The
-constraints are ``flow/sdc/func.sdc`` and ``flow/sdc/shift.sdc``.
+From release 1.3 the mode capture has ``scan_mode`` at 1 and ``scan_en`` at 0
+(Scan, Test protocol). Setup uncertainty is 0.22 ns and hold uncertainty
+0.05 ns in every mode. Setup is timed at the slow corner (1.08 V, 125 C), hold
+at the slow and fast corners. Port budgets count from the mean clock arrival
+at the registers. The constraints are ``flow/sdc/func.sdc``,
+``flow/sdc/shift.sdc`` and ``flow/sdc/capture.sdc``.
 
-Transitions are limited in both modes. The kit's Liberty allows 2.5 ns on
+Transitions are limited in every mode. The kit's Liberty allows 2.5 ns on
 every cell pin, far beyond what a 7.29 ns period can carry, and only the SRAM
 inputs have a limit of their own (0.595 ns at the slow corner). Data nets are
 held to 0.75 ns, about a tenth of the core period, which keeps a slow edge from

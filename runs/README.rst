@@ -249,6 +249,39 @@ the fix.
      - 0 router markers, 0 DRC markers, audit 0
      - 774,751
      - `Register port ECO on the release 1.1 database <r15_regport_eco.rst>`_
+   * - 22
+     - run 21's databases, test-mode ECO (commits 45de8e0 to bd4d017)
+     - ``make dft-final`` on a copy of run 21's 1.2 database, own checks,
+       views, sign-off of the 1.3 configuration and its release run; the
+       first tail of chain 5 was changed after the four-state run, and the
+       route took six attempts, adding nine held neighbour nets
+     - 0.121 at sign-off's slow corner (capture +25.814)
+     - 0.000
+     - 0.031
+     - 0
+     - 0 router markers, 0 DRC markers, audit 0
+     - 774,758
+     - `Test-mode ECO on the release 1.2 database <r16_dft_eco.rst>`_
+   * - 23
+     - 1.0 to 1.2 as run 21, 1.3 as run 22 (commit bd4d017)
+     - ``make signoff`` from an empty build folder: 1.0 database, trunk ECO,
+       register port ECO, test-mode ECO, own checks, views, sign-off of the
+       four configurations; the 1.1 configuration failed the RTL check
+     - 0.121 at sign-off's slow corner (0.130 on the 1.0 database)
+     - 0.000
+     - 0.031
+     - 0
+     - 0 router markers, 0 DRC markers, audit 0
+     - 774,758
+     - `Test-mode ECO on the release 1.2 database <r16_dft_eco.rst>`_
+
+Runtimes of run 23 on eight threads, in one ``make signoff`` of 145
+minutes: the flow to the 1.0 GDS and the first two ECOs as in run 21, the
+test-mode ECO about 15 minutes (six edit and route attempts of 1 to 2.5
+minutes each, three of them with extraction and the rule check, then the
+test-mode reports and GDS), then the own checks, views and reports beside
+the sign-off command on the four configurations, about 47 minutes. Its 1.0,
+1.1 and 1.2 DEFs are byte for byte run 21's, and its 1.3 DEF is run 22's.
 
 Runtimes of run 21 on eight threads, in one ``make signoff`` of 102
 minutes: the flow to the 1.0 GDS as in run 19 (detailed route 21 minutes, the 1.0 ECO
@@ -301,12 +334,13 @@ with propagated clocks, and from run 8 on the figures in the table are from
 extracted parasitics where so marked. The cell area of run 8 is taken from
 run 7, and routing added 139 antenna diodes to it.
 
-``layout.png`` is drawn by the register port ECO's report stage
-(flow/scripts/layout_image.tcl) from the 1.2 database of run 21.
+``layout.png`` is drawn by the test-mode ECO's report stage
+(flow/scripts/layout_image.tcl) from the 1.3 database of run 23.
 ``signoff.csv`` holds the figures of each configuration, written by
 ``signoff run ... --record``: those of signoff/mljet_dpd.toml from run 17's
 final database, those of signoff/mljet_dpd_trunk_eco.toml from run 18's ECO
-database, and those of signoff/mljet_dpd_regport_eco.toml from run 20's 1.2
+database, those of signoff/mljet_dpd_regport_eco.toml from run 20's 1.2
+database, and those of signoff/mljet_dpd_dft_eco.toml from run 22's 1.3
 database, by a run of the checks that give figures (design, bench, size,
 placement, routing, power, slack, exceptions, constrained, clocks). The
 sign-off command compares every later full run with them.

@@ -11,60 +11,146 @@ the LMS loops of both.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the released database of flow run 21, the clean rebuild that
-`make signoff` made at commit c0e1e38 from an empty build folder: the
+The picture is the released database of flow run 23, the clean rebuild that
+`make signoff` made at commit bd4d017 from an empty build folder: the
 release 1.0 database, rebuilt by the flow, the trunk ECO of release 1.1 on a
-copy of it, and the register port ECO of release 1.2 on a copy of that (runs
-records, Trunk ECO on the release 1.0 database and Register port ECO on the
-release 1.1 database).
+copy of it, the register port ECO of release 1.2 on a copy of that, and the
+test-mode ECO of release 1.3 on a copy of 1.2 (runs records, Trunk ECO on the
+release 1.0 database, Register port ECO on the release 1.1 database and
+Test-mode ECO on the release 1.2 database).
 
-Release 1.2 is signed off. The sign-off command passes on all three
-configurations, the databases of releases 1.0, 1.1 and 1.2, and the project's
-own checks pass on the 1.2 database, the manufacturability audit at zero in
-every count among them.
+Release 1.3 is signed off in the functional, scan shift and scan capture
+modes: the sign-off command passed on its configuration in run 23 and in the
+release run, and the project's own checks pass on the 1.3 database, the
+manufacturability audit at zero in every count among them. In the same run
+the command passed on the 1.0 and 1.2 configurations and failed one check,
+the RTL comparison, on the 1.1 configuration, whose netlist is byte for byte
+the one that passed in run 21 (What is closed and what is open).
 
 ## Targets and results
 
-Every figure below comes from flow run 21: `make signoff` at commit
-c0e1e38 in a fresh clone with an empty build folder and an empty `HOME`,
-on eight threads, in one uninterrupted run of 102 minutes. It ran the
-flow from RTL to GDS, the trunk ECO, the register port ECO, the project's own
-checks and the hand-off views with their checks on the 1.2 database, and the
-sign-off command on the three configurations. All three verdicts were SIGNOFF
-PASS (31 checks pass on the 1.2 and 1.1 configurations, 30 on the 1.0 one; rebuilt, levels and faults have nothing to judge, and frozen has nothing to judge in the 1.0 configuration). The figures are those of the 1.2 database unless a row
-says otherwise.
+Every figure below comes from flow run 23: `make signoff` at commit
+bd4d017 in a fresh clone with an empty build folder and an empty `HOME`,
+on eight threads, in one uninterrupted run of 145 minutes. It ran the
+flow from RTL to GDS, the trunk ECO, the register port ECO, the test-mode
+ECO, the project's own checks and the hand-off views with their checks on
+the 1.3 database, and the sign-off command on the four configurations. The
+verdicts were SIGNOFF PASS on the 1.3 configuration (31 checks pass; rebuilt,
+levels and faults have nothing to judge), on 1.2 (31) and on 1.0 (30, frozen
+has nothing to judge there), and SIGNOFF FAIL on 1.1 (30 pass, the RTL check
+fails). The figures are those of the 1.3 database unless a row says
+otherwise.
 
-| Target | Limit | Measured in run 21 | Where |
+| Target | Limit | Measured in run 23 | Where |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on signoff/mljet_dpd_regport_eco.toml, signoff/mljet_dpd_trunk_eco.toml and signoff/mljet_dpd.toml | `make signoff` |
-| Register port ECO, frozen and goals | at most 5 cells added (2 flops, 3 gates), none removed, resized or moved, at most the 10 touched nets rerouted; pins, outline, placement, clock tree (but for the 2 new sinks) and the layers above Metal5 unchanged | 5 cells added, 0 removed, resized or moved, 10 nets rerouted; 0 changes in pins, outline, placement, clock tree and the layers above Metal5 | `signoff` frozen, goals (1.2 configuration) |
-| Register port reset sweeps | pass at aligned clocks, 1 ps apart, and with synchronizer delays at the functional and aligned clocks | all five sweeps pass on the patched RTL and on the 1.2 netlist; the frozen RTL still fails the two aligned ones | `make regport-sweeps-rtl`, `make regport-sweeps-netlist` |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on signoff/mljet_dpd_dft_eco.toml, signoff/mljet_dpd_regport_eco.toml and signoff/mljet_dpd.toml; SIGNOFF FAIL on signoff/mljet_dpd_trunk_eco.toml (rtl), which passed alone on run 23's 1.1 database (SIGNOFF PASS, 31 checks) | `make signoff` |
+| Test-mode ECO, frozen and goals | at most the 1 named buffer added, none removed, resized or moved, at most the 20 nets routed (11 touched, 9 neighbours); pins, outline, placement, clock tree and the layers above Metal5 unchanged | 1 cell added (`u_core_reset/capture_hold`), 0 removed, resized or moved, 20 nets rerouted; 0 changes in pins, outline, placement, clock tree and the layers above Metal5 | `signoff` frozen, goals (1.3 configuration) |
 | Clock period, `clk_core` | 7.29 ns | setup WNS +0.121 ns at slow, +1.777 ns at typical, +2.375 ns at fast (1.0 database: +0.130 ns at slow) | `signoff` slack |
 | Hold | 0 ns slack | +0.031 ns at fast, +0.088 ns at typical, +0.155 ns at slow | `signoff` slack |
-| Scan shift mode | 40 ns | setup +27.06 ns at slow, hold +0.031 ns at fast | `signoff` slack |
+| Scan shift mode | 40 ns | setup +27.062 ns at slow, hold +0.031 ns at fast | `signoff` slack |
+| Scan capture mode | 40 ns | setup +25.814 ns at slow, +27.404 ns at typical, +28.296 ns at fast; hold +0.031 ns at fast, +0.088 ns at typical, +0.155 ns at slow (the 1.2 database missed hold by 0.4 ps at fast) | `signoff` slack |
+| `scan_en` settling in a dead cycle | 0 ns slack against the next edge | +25.25 ns at slow | `make dft-final` (report stage) |
+| Register port reset sweeps | pass at aligned clocks, 1 ps apart, and with synchronizer delays at the functional and aligned clocks | all five sweeps pass on the patched RTL and on the 1.2 netlist; the frozen RTL still fails the two aligned ones | `make regport-sweeps-rtl`, `make regport-sweeps-netlist` |
 | Slew, capacitance, fanout | Liberty, and the SDC's 0.75 ns on data and 0.22 ns on clocks | no miss | `signoff` electrical |
 | Routing rules, opens and shorts, antennas | 0 | 0 router markers, 0 antenna violations | `signoff` routing, antenna |
 | Kit DRC deck | 0 markers | 0, with the kit's extra rules (density not checked) | `signoff` drc |
 | LVS against the database | match | match (SRAMs as black boxes) | `signoff` lvs |
 | Static IR drop per rail | 2% | 0.56% (6.75 mV) at 49.3 mW of workload power | `signoff` ir, power |
 | Die area | at most 2,927,400 µm² | 2,927,367 µm² (1950.72 x 1500.66 µm) | `signoff` goals |
-| Cells | 60,000 (twice the estimate) | 42,977 after synthesis of the patched RTL (42,914 of the frozen), 50,809 placed without fill | `signoff` size |
-| Clock insertion delay, `clk_core` | 2.7 ns | 2.337 ns at slow, 1.480 ns at typical, 1.013 ns at fast, as in 1.1 | `make check-clocks` |
-| Clock skew, `clk_core` | 0.6 ns | 0.311 ns at slow, 0.203 ns at typical, 0.164 ns at fast, as in 1.1 | `make check-clocks` |
+| Cells | 60,000 (twice the estimate) | 42,977 after synthesis of the patched RTL (42,914 of the frozen), 50,810 placed without fill | `signoff` size |
+| Clock insertion delay, `clk_core` | 2.7 ns | 2.337 ns at slow, 1.480 ns at typical, 1.013 ns at fast, as in 1.1 and 1.2 | `make check-clocks` |
+| Clock skew, `clk_core` | 0.6 ns | 0.311 ns at slow, 0.203 ns at typical, 0.164 ns at fast, as in 1.1 and 1.2 | `make check-clocks` |
 | Utilization of the L-shaped core | 51% at the start | 50.9% at floorplan, 53.5% placed, 55.1% final | `make check-utilization` |
 | Manufacturability audit | 0 in each count | 0 in each count: trunks off Metal4 and Metal5, trunks below double spacing, padded neighbours, shapes on or beside reserved tracks, TopMetal2 | `make check-audit` |
-| Scan shift through all eight chains | every chain | one chain of 736 flops (with the 2 new ones), one of 734, five of 733 and one of 85 shift through | `make check-scan` |
-| Control outputs known after reset | no X | none unknown | `make check-four-state` |
-| Reset trees, recovery and removal | 0 ns slack | recovery +2.967 ns, removal +0.727 ns at slow; removal +0.240 ns at fast | `make check-resets` |
+| Scan shift through all eight chains | every chain | one chain of 736 flops, one of 734, five of 733 and one of 85 shift through in the new order; the chain report and the SCANDEF match the netlist | `make check-scan` |
+| Outputs known after reset | no X on the control outputs and `scan_out` | none unknown; the check fails on the 1.2 netlist (1160 samples of an unknown `scan_out`) | `make check-four-state` |
+| Reset trees, recovery and removal | 0 ns slack | recovery +2.966 ns, removal +0.727 ns at slow; removal +0.240 ns at fast | `make check-resets` |
 | Predistorter and channel sample intervals | 3 and 15 cycles | 3 and 15 | bench workload |
 | Predistorter and canceller latencies | 15 and 22 cycles | 11 and 1 | bench workload |
 | Coverage | 90% of lines and branches | 99.8% and 99.4% (patched RTL) | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control (run 21; the sample differs between runs), and 6 of 6 hand-placed mutants of the fix | `signoff` mutants, `make regport-mutants` |
-| Hand-off views | built and read back | LEF, GDS, Liberty at three corners, netlists, SPEF, SDC of both modes, from the 1.2 database; every timing figure of the models within 5 ps of the block and none optimistic for hold by more than 2 ps; each check rejects its planted faults | `make check-views` |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control (run 23, 1.3 configuration; the sample differs between runs), and 6 of 6 hand-placed mutants of the register port fix | `signoff` mutants, `make regport-mutants` |
+| Hand-off views | built and read back | LEF, GDS, Liberty of the functional mode at three corners and of the shift and capture modes at slow and fast, netlists, SPEF, SDC of the three modes and the SCANDEF, from the 1.3 database; every timing figure of the models within 5 ps of the block in its mode (largest 3.5 ps) and none optimistic for hold by more than 2 ps (most 0.3 ps); each check rejects its planted faults | `make check-views`, `make check-scan` |
+
+## Release 1.3
+
+Release 1.3 is commit RELEASE13 on main. It is the release 1.2 design with a
+test-mode ECO, and it is signed off in the functional, scan shift and scan
+capture modes. The RTL of 1.2, the frozen constraints and the flow scripts
+stay as they are, so `make flow-final`, `make eco-final` and
+`make regport-final` rebuild the 1.0, 1.1 and 1.2 databases, and
+`make dft-final` (eco/dft_eco.mk) builds the 1.3 database in `build/dft` on a
+copy of the 1.2 database. The 1.3 database is the one released, and the
+views, the scan chain description, the converter pin table and the project's
+own checks read it. The commits after bd4d017, at which run 23 ran, change
+documents and records, the ECO's picture target and the order in which
+`make signoff` runs the four configurations, so `make signoff` at the release
+commit rebuilds the same databases. The release run, `signoff run
+signoff/mljet_dpd_dft_eco.toml --release` on run 23's 1.3 database, gave
+SIGNOFF PASS: 31 checks pass, and rebuilt, levels and faults have nothing to
+judge. Its DRC left the kit's extra rules out, as the command does for a
+release of over 10,000 cells; run 23's sign-off run of the same database ran
+them with 0 markers.
+
+What changed from 1.2, and why:
+
+- No mode timed the scan capture cycle. The specification now gives the
+  test protocol (doc/plan.rst, Scan, Test protocol): one clock pulsed in every
+  capture cycle of a pattern, so that the crossings between the domains are
+  masked by the protocol, `scan_en` and the reset pins changed only in dead
+  cycles without a clock pulse, the input window opened at the mean clock
+  arrival, and `scan_mode` changed only with the clocks stopped and both
+  resets asserted. A review of the protocol with only the specification, the
+  interface document and the constraints found two faults and eight smaller
+  points, all folded in (doc/design_review.rst, DR-25 to DR-34).
+- flow/sdc/capture.sdc times the capture cycle at 40 ns with `scan_mode` 1
+  and `scan_en` 0 by case analysis, every data and scan port at the tester's
+  10 ns budget, and the reset pins against both clocks, so that recovery and
+  removal are timed at every flop that a pin clears. The crossings keep a
+  bound of one cycle without a hold check, for the reason above. The 1.3
+  configuration adds it as a third mode with its own clock and port budgets,
+  so the earlier configurations stay as released.
+- On the 1.2 database the capture mode missed hold by 0.4 ps at the fast
+  corner, from `rst_core_n` into the first stage of the core reset
+  synchronizer, which samples the pin ahead of its late clock leaf. The ECO
+  adds one named buffer, `u_core_reset/capture_hold` (sg13g2_buf_1), in front
+  of that pin, over fill beside it.
+- In functional mode `scan_out[0]` and `scan_out[7]` were unknown after
+  reset, because chains 0 and 7 ended on data flops that no reset clears
+  (capture buffer words and the register port's held write data, which the
+  specification leaves without reset). The ECO ends each of them on the
+  nearest control flop that its own domain's reset clears
+  (`u_capture/skip_count[2]` and `u_regport/reg_ack`), by moving that flop
+  from its place in the chain to the end and cutting the old tail's scan-out
+  path at the repeater nearest to it. Chain 5 ended on a data word with a
+  reset that the four-state run saw unknown once words from unwritten SRAM
+  reached it, so it now ends on `u_canceller/queue_valid[1]`. This changes
+  scan wiring only, keeps every chain's clock and length, and adds no cell.
+  The four-state check now judges `scan_out` with the control outputs.
+- The ECO routes only the nets that it touches, with every other net held
+  as special wiring, as the register port ECO does. The router misses some
+  Metal2 spacings to such wiring, so the stage checks the rules on the
+  spliced database and retries, routing the held neighbours that the markers
+  name as well (six attempts and nine neighbour nets, in runs 22 and 23 alike;
+  runs record, Test-mode ECO on the release 1.2 database).
+- A fourth configuration, signoff/mljet_dpd_dft_eco.toml, signs off the 1.3
+  database with the patched RTL of 1.2 as its design, the three modes, a
+  `[frozen]` table from the 1.2 database and goals of one added cell and 20
+  nets. Its bench is that of 1.2, whose two aligned-clock runs each run the
+  whole register port reset sweep at the functional clocks (7.29 ns against
+  20 ns, and `clk_core` at 15 ns) before the aligned sweep (tb/README.rst);
+  the command allows no more than twelve bench runs, so those sweeps have no
+  runs of their own.
+- The views add the capture constraints, timing models of the shift and
+  capture modes at the slow and fast corners, and a SCANDEF of the eight
+  chains that `make check-scan` holds to the netlist. A plain `make views`
+  now writes the views of the released database.
 
 ## Release 1.2
 
-Release 1.2 is commit ff35c67 on main. It is the release 1.1 design
+Release 1.2 is commit ff35c67 on main, with the databases of flow run 21
+(`make signoff` at commit c0e1e38). No mode of it times the scan capture
+cycle, and `scan_out[0]` and `scan_out[7]` are unknown after reset in
+functional operation; release 1.3 closes both. It is the release 1.1 design
 with a functional ECO of the register port. The frozen RTL, constraints and
 flow scripts stay as they are, so `make flow-final` rebuilds the 1.0 database
 and `make eco-final` the 1.1 database. The RTL change is
@@ -118,7 +204,9 @@ What changed from 1.1, and why:
 ## Release 1.1
 
 Release 1.1 is commit 8f2b68d on main, with the databases of flow run 19
-(`make signoff` at commit 10b0e2b). It is the release 1.0 design with a
+(`make signoff` at commit 10b0e2b). Like 1.0 and 1.2, it has no timed
+capture mode and an unknown `scan_out[0]` and `scan_out[7]` after reset. It
+is the release 1.0 design with a
 metal-only ECO of the clock trunks, which cleared the 13 trunk segments that
 the audit counted on the 1.0 database. Its release run gave SIGNOFF PASS. It
 keeps the register port's stale word at equal, aligned clocks, which
@@ -133,42 +221,69 @@ clears.
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents and the design review
-(DR-01 to DR-24), the full-size RTL with one canceller lane, frozen at commit
-23d5a87, with the register port change of release 1.2 as a patch, the
-reference model, the bench (twelve runs, passing under the sign-off command
-on the frozen and the patched RTL), coverage and the mutant bars, the
-constraints of both modes with transition limits, the flow from RTL to GDS,
-the trunk ECO and the register port ECO in one make target, and the hand-off
-views with their checks. Run 21 rebuilt everything from an empty build
-folder in one `make signoff`, and the sign-off command passed every check on
-all three databases: timing in both modes at every corner, transitions,
-routing, DRC, LVS, drop, power, gate-level simulation, equivalence, the RTL
-match, crossings, the die area goal, the ECOs' frozen items and goals, and
-the record. The project's own checks of the manufacturability audit, scan
-shift, four-state reset, utilization, clock insertion and skew, reset trees,
-cell count by unit, the floorplan, the register port reset sweeps on the
-patched RTL and the 1.2 netlist, the hand-placed mutants of the fix and the
-views pass on the 1.2 database, and each is seen to fail on planted faults.
-The register port miss of releases 1.0 and 1.1 (a stale word at equal,
-aligned clocks) is closed for 1.2; 1.0 and 1.1 keep it, and
-`make regport-sweeps-frozen` checks that the frozen RTL still shows it.
-Nothing stands in signoff/pending.
+Closed: the specification and interface documents with the scan test
+protocol, and the design review (DR-01 to DR-34), the full-size RTL with one
+canceller lane, frozen at commit 23d5a87, with the register port change of
+release 1.2 as a patch, the reference model, the bench (twelve runs, passing
+under the sign-off command on the frozen and the patched RTL), coverage and
+the mutant bars, the constraints of the functional, scan shift and scan
+capture modes with transition limits, the flow from RTL to GDS, the trunk
+ECO, the register port ECO and the test-mode ECO in one make target, and the
+hand-off views with the test-mode constraints, models and the scan chain
+description, with their checks. Run 23 rebuilt everything from an empty
+build folder in one `make signoff`, and the sign-off command passed every
+check on the 1.0, 1.2 and 1.3 databases: timing in all their modes at every
+corner, transitions, routing, DRC, LVS, drop, power, gate-level simulation,
+equivalence, the RTL match, crossings, the die area goal, the ECOs' frozen
+items and goals, and the record. The project's own checks of the
+manufacturability audit, scan shift with the chain report and the SCANDEF,
+four-state reset with `scan_out` judged, utilization, clock insertion and
+skew, reset trees, cell count by unit, the floorplan, the register port reset
+sweeps, the hand-placed mutants of the register port fix and the views pass
+on the 1.3 database, and each is seen to fail on planted faults. Open: run 23
+failed the RTL check of the 1.1 configuration. Its working folder shows a
+first comparison from the RTL as written and, 35 minutes later, a second one
+from an optimized read of the RTL, which left 26 registers without a partner
+and reported 233 of them as different; all four configurations, the own
+checks and the views were running side by side on 15 cores. The same netlist passed that check in run 21, and
+a run of the 1.1 configuration alone on run 23's database gave SIGNOFF PASS
+(31 checks, the RTL check in 1,818 s). So one
+uninterrupted `make signoff` with all four configurations passing is still
+to be shown; `make signoff` now runs them in two waves. The register port miss of
+releases 1.0 and 1.1 (a stale word at equal, aligned clocks) is closed from
+1.2 on; 1.0 and 1.1 keep it, and `make regport-sweeps-frozen` checks that the
+frozen RTL still shows it. The untimed capture cycle and the unknown
+`scan_out[0]` and `scan_out[7]` after reset are closed for 1.3; releases 1.0
+to 1.2 keep both (their four-state run counts 1160 samples of an unknown
+`scan_out`, which the check, now judging `scan_out`, fails on the 1.2
+netlist as one of its bad inputs). Nothing stands in signoff/pending.
 
 Known weaknesses: the mutants that no run catches and the bench's blind
 spots (tb/README.rst). The mutant sample differs between runs of the
-sign-off command, so the mutant figure above is run 21's. The synchronizer
+sign-off command, so the mutant figure above is run 23's. The synchronizer
 delay probe and the fast requester reach inside the block or outside the
 sign-off bench's rules, so the runs that catch two of the hand-placed
 mutants (the condition that sets `withdrawal_seen`, and the accept guard on
 `ack_sync`) run outside the sign-off command, and the netlist runs ignore
 cell delays. The margin of the enable at the functional clocks and the
 reviews' models rest on simulation and reasoning, not a formal proof. The
-register port ECO's route holds every other net as special wiring, and on
-the development database the router missed a Metal2 spacing to such a net,
-which the ECO's own rule check around the change then caught; the stage
-retries with another tree net or scan position when its route leaves a
-marker (three attempts in runs 20 and 21). The 1.0 ECO's second round sizes cells only (RSZ-0074), and
+register port ECO's and the test-mode ECO's routes hold every other net as
+special wiring, and the router misses some Metal2 spacings to such wiring,
+which the ECO's own rule check on the spliced database catches. The register
+port ECO then retries with another tree net or scan position (three attempts
+in runs 21 and 23), and the test-mode ECO reroutes the held neighbours that
+the markers name (six attempts and nine neighbour nets in run 23),
+so it moves nine nets that it does not change logically. The test-mode ECO's
+placement of its buffer copies the register port ECO's routine. The capture
+constraints cannot express the protocol's dead cycles, so they time the reset
+pins as if a clock edge could open any cycle, and the named hold buffer
+repairs a miss that the protocol itself excludes. `scan_en` is held constant
+in both test modes, and only the ECO's report times its settling in a dead
+cycle. Chains 1 to 4 and 6 still end on data words with a reset, which the
+four-state run saw known, but which a stimulus that brings unwritten SRAM
+words to them would show unknown in simulation, as it did for chain 5 before
+the ECO. No pattern generator or fault simulation has run against the test
+protocol. The 1.0 ECO's second round sizes cells only (RSZ-0074), and
 it gives a driver over the transition limit the strongest cell of its kind
 instead of a buffer tree. The GDS carries NWell and pSD bridges in the empty
 sites beside padded cells, added after streaming. The trunk ECO makes some
@@ -177,33 +292,32 @@ trunks longer where the double spacing finds no free Metal5 near their pins
 to 68 µm on Metal4 and Metal5), and it keeps its own copy of the 1.0 trunk
 pass's window closing. The sign-off command holds the trunks' double spacing
 to the LEF's single spacing only, so that rule rests on the project's audit.
-In the four-state run on the final netlist, `scan_out` is unknown after reset
-in functional mode (1160 samples), because chains 0 and 7 end on data flops
-without a reset, so the check counts it apart and does not judge it. No mode
-times the scan capture cycle, and DRC did not check density.
+DRC did not check density.
 
 ## Hand-off views
 
 `make views` builds the views into `build/views/` from the database in
-`VIEWS_SOURCE`, which `make signoff` sets to the 1.2 database (`build/regport/final`),
-and `make check-views` builds them and reads each one back. None is committed.
+`VIEWS_SOURCE`, which is the released 1.3 database (`build/dft/final`) unless
+you give another, and `make check-views` builds them and reads each one back.
+None is committed.
 
 | View | File | Checked by |
 |---|---|---|
 | Layout | `mljet_dpd.gds`, with the L on the boundary layer 189/4 | `check-views-lef`: the boundary is exactly the L |
 | Abstract | `mljet_dpd.lef`: bounding box as `SIZE`, the L as `OVERLAP`, pins, supply pins on the TopMetal1 straps, obstructions over the L only, reserved Metal5 tracks and TopMetal2 free | `check-views-lef`: no obstruction in the notch or on a reserved track, nothing on TopMetal2, every pin's layer and position as in the database |
-| Timing models | `mljet_dpd_slow.lib`, `mljet_dpd_typ.lib`, `mljet_dpd_fast.lib` (functional mode, one corner per session) | `check-views-timing`: setup, hold and clock-to-output at all 259 data, register and scan ports against the block's own timing, within 5 ps, and no model figure optimistic for hold by more than 2 ps |
+| Timing models | `mljet_dpd_slow.lib`, `mljet_dpd_typ.lib`, `mljet_dpd_fast.lib` (functional mode), `mljet_dpd_shift_slow.lib`, `mljet_dpd_shift_fast.lib`, `mljet_dpd_capture_slow.lib`, `mljet_dpd_capture_fast.lib` (test modes), one mode and corner per session | `check-views-timing`: setup, hold and clock-to-output at all 259 data, register and scan ports, and in capture at `reg_req` and the reset pins, against the block's own timing in that mode, within 5 ps, and no model figure optimistic for hold by more than 2 ps |
 | Netlists | `mljet_dpd.v`, and `mljet_dpd_pwr.v` with supply pins | instance and supply-pin counts against the database |
 | Parasitics | `mljet_dpd_slow.spef`, `mljet_dpd_typ.spef`, `mljet_dpd_fast.spef` | copies of the final extraction |
-| Constraints | `mljet_dpd_func.sdc`, `mljet_dpd_shift.sdc`, self-contained, for the block's boundary | `check-views-timing`: read back on the netlist without warnings |
+| Constraints | `mljet_dpd_func.sdc`, `mljet_dpd_shift.sdc`, `mljet_dpd_capture.sdc`, self-contained, for the block's boundary | `check-views-timing`: read back on the netlist without warnings |
+| Scan chains | `mljet_dpd.scandef`: each chain's ports, clock, length and flops in order (DEF `SCANCHAINS`) | `check-scan`: the same chains, order, ports, clock and lengths as traced in the netlist |
 
 Each check is seen to fail on planted faults (`check-views-lef-bad`,
-`check-views-timing-bad`). The converter-edge pin order is in
+`check-views-timing-bad`, `check-scan-bad`). The converter-edge pin order is in
 doc/converter_pins.rst, generated from the released database by
 `scripts/converter_pins.tcl` and checked against it by
 `make check-converter-pins`. The integration notes (doc/integration.rst) give
-the outline, pins, budgets, supply, reserved tracks, clocks, resets and scan
-as a guide for the chip team.
+the outline, pins, budgets, supply, reserved tracks, clocks, resets, scan and
+the test protocol as a guide for the chip team.
 
 ## Using the repository
 
@@ -214,16 +328,18 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-tests, `signoff run --only lock,design,bench,coverage,mutants` on the frozen and on the patched design, the hand-placed mutants of the fix, and the flow through placement with the floorplan check, its bad-input test and `signoff run --early` |
+| `make ci` | The test command: model self-tests, `signoff run --only lock,design,bench,coverage,mutants` on the frozen design and on the released one (the 1.3 configuration, whose design is the patched RTL of 1.2), the hand-placed mutants of the register port fix, and the flow through placement with the floorplan check, its bad-input test and `signoff run --early` |
 | `make bench` | The bench under the sign-off command |
 | `make flow-final` | Synthesis, scan, floorplan, placement, scan stitching, clock tree, routing (trunks first), ECO and GDS of release 1.0, each stage redone when its inputs' content or the thread count changes |
 | `make eco-final` | The trunk ECO of release 1.1 on a copy of the 1.0 database, with its GDS, in `build/eco` |
 | `make regport-final` | The register port ECO of release 1.2 on a copy of the 1.1 database: the patched RTL copy, its synthesis, the derived change, edit, route, extraction, checks and GDS, in `build/regport` |
-| `make signoff` | `make flow-final`, `make eco-final` and `make regport-final`, then the sign-off command on the three configurations beside the project's own checks, the views with their checks and the reports, all on the 1.2 database; fails at the end if any part failed |
+| `make dft-final` | The test-mode ECO of release 1.3 on a copy of the 1.2 database: chain tails re-stitched, the named hold buffer, route of the touched nets, extraction, checks, test-mode timing reports and GDS, in `build/dft` |
+| `make signoff` | `make flow-final`, `make eco-final`, `make regport-final` and `make dft-final`, then the sign-off command on the four configurations beside the project's own checks, the views with their checks and the reports, all on the 1.3 database; fails at the end if any part failed |
 | `make views`, `make check-views` | The hand-off views, and their checks with the bad-input tests |
 | `make check-audit`, `check-scan`, `check-clocks`, `check-four-state`, `check-utilization`, `check-resets`, `unit-size` | The project's own checks of what the sign-off command does not measure |
 | `make unit-image`, `make path-classes` | The placement picture by unit and the classes of the 20 worst setup paths |
 | `make eco-causes`, `make eco-images`, `make check-clocks-release` | The cause of each trunk segment of release 1.0, the pictures of one repaired trunk, and the clock figures of the 1.0 database |
+| `make dft-images` | The regions of the test-mode ECO before and after |
 | `make regport-images`, `make regport-sweeps-rtl`, `make regport-sweeps-netlist`, `make regport-sweeps-frozen`, `make regport-mutants` | The region of the register port ECO before and after, the reset sweeps on the patched RTL and on the 1.2 netlist, the frozen RTL's known miss, and the hand-placed mutants of the fix |
 | `make bench-aligned-clocks`, `make bench-aligned-clocks-offset`, `make bench-sync-delay`, `make bench-sync-delay-aligned` | The register-port reset sweep on the frozen RTL with both clocks at 20 ns, edges together (fails: the miss of releases 1.0 and 1.1) and 1 ps apart, and with synchronizer delays at the functional and at aligned clocks (the aligned one fails) |
 
@@ -235,6 +351,7 @@ the integration notes (doc/integration.rst), the converter pin order
 (doc/converter_pins.rst), the design review (doc/design_review.rst), the
 testbench (tb/README.rst) and the runs record (runs/README.rst). Open sign-off
 items stand in signoff/pending with their figures and causes. The sign-off
-configurations are signoff/mljet_dpd.toml (the 1.0 database) and
-signoff/mljet_dpd_trunk_eco.toml (the 1.1 database) and
-signoff/mljet_dpd_regport_eco.toml (the 1.2 database, released).
+configurations are signoff/mljet_dpd.toml (the 1.0 database),
+signoff/mljet_dpd_trunk_eco.toml (the 1.1 database),
+signoff/mljet_dpd_regport_eco.toml (the 1.2 database) and
+signoff/mljet_dpd_dft_eco.toml (the 1.3 database, released).
