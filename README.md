@@ -73,7 +73,7 @@ otherwise.
 
 ## Release 1.3
 
-Release 1.3 is commit RELEASE13 on main. It is the release 1.2 design with a
+Release 1.3 is commit 437ef31 on main. It is the release 1.2 design with a
 test-mode ECO, and it is signed off in the functional, scan shift and scan
 capture modes. The RTL of 1.2, the frozen constraints and the flow scripts
 stay as they are, so `make flow-final`, `make eco-final` and
