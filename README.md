@@ -156,9 +156,9 @@ flow scripts stay as they are, so `make flow-final` rebuilds the 1.0 database
 and `make eco-final` the 1.1 database. The RTL change is
 eco/regport/regport.patch, which make applies to a copy of the RTL, and
 `make regport-final` (eco/regport_eco.mk) builds the 1.2 database in
-`build/regport` on a copy of the 1.1 database. The 1.2 database is the one
+`build/regport` on a copy of the 1.1 database. The 1.2 database was the one
 released, and the views, the converter pin table and the project's own checks
-read it. The commits after c0e1e38, at which run 21 ran, change only
+read it, until release 1.3. The commits after c0e1e38, at which run 21 ran, change only
 documents and records, so `make signoff` at the release commit rebuilds the
 same databases. The release run, `signoff run
 signoff/mljet_dpd_regport_eco.toml --release` on run 21's 1.2 database, gave
