@@ -21,7 +21,10 @@ databases from an empty build folder in one ``make signoff``, and the figures
 below are its own, on the 1.3 database, from the project's own checks and the
 sign-off run of the 1.3 configuration (``signoff/mljet_dpd_dft_eco.toml``),
 whose verdict is the last line of ``build/signoff/mljet_dpd_dft_eco.log``,
-unless a figure names another run. The project's manufacturability audit
+unless a figure names another run. Flow run 24, a later ``make signoff``
+from an empty build folder, rebuilt the four databases byte for byte, and its
+sign-off runs, own checks and view checks gave the same figures. The
+project's manufacturability audit
 passes on the release 1.3 database with 0 in every count. This guide does not state whether the block is released, because the
 README does.
 

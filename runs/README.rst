@@ -275,6 +275,30 @@ the fix.
      - 774,758
      - `Test-mode ECO on the release 1.2 database <r16_dft_eco.rst>`_
 
+   * - 24
+     - as run 23 (commit c152f12)
+     - ``make signoff`` from an empty build folder: 1.0 database, trunk ECO,
+       register port ECO, test-mode ECO, own checks, views, sign-off of the
+       four configurations in two waves of two; every configuration passed
+       and the target exited 0
+     - 0.121 at sign-off's slow corner (0.130 on the 1.0 database)
+     - 0.000
+     - 0.031
+     - 0
+     - 0 router markers, 0 DRC markers, audit 0
+     - 774,758
+     - `Test-mode ECO on the release 1.2 database <r16_dft_eco.rst>`_
+
+Runtimes of run 24 on eight threads, in one ``make signoff`` of 165
+minutes: the flow to the 1.0 GDS 58 minutes, the trunk ECO 2, the register
+port ECO 7 and the test-mode ECO 17 (again six edit and route attempts), then
+the own checks, views and reports beside the sign-off command, whose first
+wave (the 1.3 and 1.1 configurations) took 37 minutes and second (1.2 and
+1.0) 43. Its four DEFs and its layout picture are byte for byte run 23's,
+and the figures of the command's four reports equal run 23's but for the
+bench's simulation time. The release run of the 1.3 configuration on its
+database passed (31 checks).
+
 Runtimes of run 23 on eight threads, in one ``make signoff`` of 145
 minutes: the flow to the 1.0 GDS and the first two ECOs as in run 21, the
 test-mode ECO about 15 minutes (six edit and route attempts of 1 to 2.5
@@ -335,7 +359,8 @@ extracted parasitics where so marked. The cell area of run 8 is taken from
 run 7, and routing added 139 antenna diodes to it.
 
 ``layout.png`` is drawn by the test-mode ECO's report stage
-(flow/scripts/layout_image.tcl) from the 1.3 database of run 23.
+(flow/scripts/layout_image.tcl) from the 1.3 database of run 23; run 24
+drew it byte for byte the same.
 ``signoff.csv`` holds the figures of each configuration, written by
 ``signoff run ... --record``: those of signoff/mljet_dpd.toml from run 17's
 final database, those of signoff/mljet_dpd_trunk_eco.toml from run 18's ECO

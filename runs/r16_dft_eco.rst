@@ -16,6 +16,9 @@ folder, which built all four databases in one run of 145 minutes. Its 1.0,
 1.1 and 1.2 DEFs are byte for byte those of run 21, and its 1.3 DEF and the
 nine neighbour nets are those of run 22. The sign-off command passed on the
 1.0, 1.2 and 1.3 configurations, and failed one check on 1.1 (below).
+Run 24 is ``make signoff`` at commit c152f12, again from an empty build
+folder, in one run of 165 minutes that exited 0: its four DEFs are byte for
+byte run 23's, and the sign-off command passed on all four configurations.
 
 Protocol decisions
 ------------------
@@ -243,7 +246,7 @@ scratch run on the 1.2 database) against 1.3 (run 22's record run), in ns:
      - 0.042 / 0.088
      - -0.000 / 0.031
 
-Run 23 gave the same figures for 1.3 in every mode and corner.
+Runs 23 and 24 gave the same figures for 1.3 in every mode and corner.
 
 The ECO's report timed the paths into every pin of the 20 nets: worst setup
 4.439 ns and hold 0.177 ns at fast in func (with ``scan_en`` free, so the
@@ -286,5 +289,8 @@ What failed or went unchecked
   cores. A run of the 1.1 configuration alone on run 23's database gave
   SIGNOFF PASS with 31 checks, the RTL check passing in 1,818 s from the RTL
   as written. ``make signoff`` now runs the configurations in two waves
-  of two; one uninterrupted run of it with every configuration passing has
-  not been made since.
+  of two. Run 24 (commit c152f12), one uninterrupted ``make signoff`` from
+  an empty build folder with that schedule, rebuilt the four databases byte
+  for byte and passed the sign-off command on all four configurations, the
+  1.1 configuration's RTL check in 2,047 s; why run 23's check turned to
+  the second comparison was not found.

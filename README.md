@@ -11,8 +11,8 @@ the LMS loops of both.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the released database of flow run 23, the clean rebuild that
-`make signoff` made at commit bd4d017 from an empty build folder: the
+The picture is the released database of flow run 24, the clean rebuild that
+`make signoff` made at commit c152f12 from an empty build folder: the
 release 1.0 database, rebuilt by the flow, the trunk ECO of release 1.1 on a
 copy of it, the register port ECO of release 1.2 on a copy of that, and the
 test-mode ECO of release 1.3 on a copy of 1.2 (runs records, Trunk ECO on the
@@ -20,30 +20,31 @@ release 1.0 database, Register port ECO on the release 1.1 database and
 Test-mode ECO on the release 1.2 database).
 
 Release 1.3 is signed off in the functional, scan shift and scan capture
-modes: the sign-off command passed on its configuration in run 23 and in the
-release run, and the project's own checks pass on the 1.3 database, the
-manufacturability audit at zero in every count among them. In the same run
-the command passed on the 1.0 and 1.2 configurations and failed one check,
-the RTL comparison, on the 1.1 configuration, whose netlist is byte for byte
-the one that passed in run 21 (What is closed and what is open).
+modes: in run 24, one uninterrupted `make signoff` from an empty build
+folder, the sign-off command passed on all four configurations (releases
+1.0, 1.1, 1.2 and 1.3), the project's own checks passed on the 1.3 database,
+the manufacturability audit at zero in every count among them, and the make
+target exited 0. The release run on run 24's 1.3 database passed as well.
 
 ## Targets and results
 
-Every figure below comes from flow run 23: `make signoff` at commit
-bd4d017 in a fresh clone with an empty build folder and an empty `HOME`,
-on eight threads, in one uninterrupted run of 145 minutes. It ran the
-flow from RTL to GDS, the trunk ECO, the register port ECO, the test-mode
-ECO, the project's own checks and the hand-off views with their checks on
-the 1.3 database, and the sign-off command on the four configurations. The
-verdicts were SIGNOFF PASS on the 1.3 configuration (31 checks pass; rebuilt,
-levels and faults have nothing to judge), on 1.2 (31) and on 1.0 (30, frozen
-has nothing to judge there), and SIGNOFF FAIL on 1.1 (30 pass, the RTL check
-fails). The figures are those of the 1.3 database unless a row says
-otherwise.
+Every figure below comes from flow run 24: `make signoff` at commit
+c152f12 in a fresh clone with an empty build folder and an empty `HOME`,
+on eight threads, in one uninterrupted run of 165 minutes that exited 0. It
+ran the flow from RTL to GDS, the trunk ECO, the register port ECO, the
+test-mode ECO, the project's own checks and the hand-off views with their
+checks on the 1.3 database, and the sign-off command on the four
+configurations in two waves. The verdicts were SIGNOFF PASS on the 1.3
+configuration (31 checks pass; rebuilt, levels and faults have nothing to
+judge), on 1.2 (31), on 1.1 (31) and on 1.0 (30, frozen has nothing to
+judge there). Its four DEFs and its layout picture are byte for byte those
+of run 23 (commit bd4d017), and every figure of the sign-off command's four
+reports equals run 23's but the bench's simulation time. The figures are
+those of the 1.3 database unless a row says otherwise.
 
-| Target | Limit | Measured in run 23 | Where |
+| Target | Limit | Measured in run 24 | Where |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on signoff/mljet_dpd_dft_eco.toml, signoff/mljet_dpd_regport_eco.toml and signoff/mljet_dpd.toml; SIGNOFF FAIL on signoff/mljet_dpd_trunk_eco.toml (rtl), which passed alone on run 23's 1.1 database (SIGNOFF PASS, 31 checks) | `make signoff` |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on signoff/mljet_dpd_dft_eco.toml, signoff/mljet_dpd_regport_eco.toml, signoff/mljet_dpd_trunk_eco.toml and signoff/mljet_dpd.toml | `make signoff` |
 | Test-mode ECO, frozen and goals | at most the 1 named buffer added, none removed, resized or moved, at most the 20 nets routed (11 touched, 9 neighbours); pins, outline, placement, clock tree and the layers above Metal5 unchanged | 1 cell added (`u_core_reset/capture_hold`), 0 removed, resized or moved, 20 nets rerouted; 0 changes in pins, outline, placement, clock tree and the layers above Metal5 | `signoff` frozen, goals (1.3 configuration) |
 | Clock period, `clk_core` | 7.29 ns | setup WNS +0.121 ns at slow, +1.777 ns at typical, +2.375 ns at fast (1.0 database: +0.130 ns at slow) | `signoff` slack |
 | Hold | 0 ns slack | +0.031 ns at fast, +0.088 ns at typical, +0.155 ns at slow | `signoff` slack |
@@ -68,7 +69,7 @@ otherwise.
 | Predistorter and channel sample intervals | 3 and 15 cycles | 3 and 15 | bench workload |
 | Predistorter and canceller latencies | 15 and 22 cycles | 11 and 1 | bench workload |
 | Coverage | 90% of lines and branches | 99.8% and 99.4% (patched RTL) | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control (run 23, 1.3 configuration; the sample differs between runs), and 6 of 6 hand-placed mutants of the register port fix | `signoff` mutants, `make regport-mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control (run 24, each of the four configurations; the sample differs between runs), and 6 of 6 hand-placed mutants of the register port fix | `signoff` mutants, `make regport-mutants` |
 | Hand-off views | built and read back | LEF, GDS, Liberty of the functional mode at three corners and of the shift and capture modes at slow and fast, netlists, SPEF, SDC of the three modes and the SCANDEF, from the 1.3 database; every timing figure of the models within 5 ps of the block in its mode (largest 3.5 ps) and none optimistic for hold by more than 2 ps (most 0.3 ps); each check rejects its planted faults | `make check-views`, `make check-scan` |
 
 ## Release 1.3
@@ -84,12 +85,13 @@ views, the scan chain description, the converter pin table and the project's
 own checks read it. The commits after bd4d017, at which run 23 ran, change
 documents and records, the ECO's picture target and the order in which
 `make signoff` runs the four configurations, so `make signoff` at the release
-commit rebuilds the same databases. The release run, `signoff run
-signoff/mljet_dpd_dft_eco.toml --release` on run 23's 1.3 database, gave
-SIGNOFF PASS: 31 checks pass, and rebuilt, levels and faults have nothing to
-judge. Its DRC left the kit's extra rules out, as the command does for a
-release of over 10,000 cells; run 23's sign-off run of the same database ran
-them with 0 markers.
+commit rebuilds the same databases: run 24, at c152f12, rebuilt them byte for
+byte. The release run, `signoff run signoff/mljet_dpd_dft_eco.toml --release`,
+gave SIGNOFF PASS on run 23's 1.3 database and again on run 24's: 31 checks
+pass, and rebuilt, levels and faults have nothing to judge. Its DRC left the
+kit's extra rules out, as the command does for a release of over 10,000
+cells; the sign-off runs of the same database in runs 23 and 24 ran them with
+0 markers.
 
 What changed from 1.2, and why:
 
@@ -130,7 +132,7 @@ What changed from 1.2, and why:
   as special wiring, as the register port ECO does. The router misses some
   Metal2 spacings to such wiring, so the stage checks the rules on the
   spliced database and retries, routing the held neighbours that the markers
-  name as well (six attempts and nine neighbour nets, in runs 22 and 23 alike;
+  name as well (six attempts and nine neighbour nets, in runs 22, 23 and 24 alike;
   runs record, Test-mode ECO on the release 1.2 database).
 - A fourth configuration, signoff/mljet_dpd_dft_eco.toml, signs off the 1.3
   database with the patched RTL of 1.2 as its design, the three modes, a
@@ -230,9 +232,9 @@ the mutant bars, the constraints of the functional, scan shift and scan
 capture modes with transition limits, the flow from RTL to GDS, the trunk
 ECO, the register port ECO and the test-mode ECO in one make target, and the
 hand-off views with the test-mode constraints, models and the scan chain
-description, with their checks. Run 23 rebuilt everything from an empty
-build folder in one `make signoff`, and the sign-off command passed every
-check on the 1.0, 1.2 and 1.3 databases: timing in all their modes at every
+description, with their checks. Run 24 rebuilt everything from an empty
+build folder in one `make signoff`, which exited 0, and the sign-off command
+passed every check on the 1.0, 1.1, 1.2 and 1.3 databases: timing in all their modes at every
 corner, transitions, routing, DRC, LVS, drop, power, gate-level simulation,
 equivalence, the RTL match, crossings, the die area goal, the ECOs' frozen
 items and goals, and the record. The project's own checks of the
@@ -240,16 +242,8 @@ manufacturability audit, scan shift with the chain report and the SCANDEF,
 four-state reset with `scan_out` judged, utilization, clock insertion and
 skew, reset trees, cell count by unit, the floorplan, the register port reset
 sweeps, the hand-placed mutants of the register port fix and the views pass
-on the 1.3 database, and each is seen to fail on planted faults. Open: run 23
-failed the RTL check of the 1.1 configuration. Its working folder shows a
-first comparison from the RTL as written and, 35 minutes later, a second one
-from an optimized read of the RTL, which left 26 registers without a partner
-and reported 233 of them as different; all four configurations, the own
-checks and the views were running side by side on 15 cores. The same netlist passed that check in run 21, and
-a run of the 1.1 configuration alone on run 23's database gave SIGNOFF PASS
-(31 checks, the RTL check in 1,818 s). So one
-uninterrupted `make signoff` with all four configurations passing is still
-to be shown; `make signoff` now runs them in two waves. The register port miss of
+on the 1.3 database, and each is seen to fail on planted faults. The
+register port miss of
 releases 1.0 and 1.1 (a stale word at equal, aligned clocks) is closed from
 1.2 on; 1.0 and 1.1 keep it, and `make regport-sweeps-frozen` checks that the
 frozen RTL still shows it. The untimed capture cycle and the unknown
@@ -260,7 +254,17 @@ netlist as one of its bad inputs). Nothing stands in signoff/pending.
 
 Known weaknesses: the mutants that no run catches and the bench's blind
 spots (tb/README.rst). The mutant sample differs between runs of the
-sign-off command, so the mutant figure above is run 23's. The synchronizer
+sign-off command, so the mutant figure above is run 24's. In run 23, with
+all four configurations, the own checks and the views side by side on 15
+cores, the sign-off command's RTL check failed on the 1.1 configuration: its
+working folder shows a first comparison from the RTL as written and,
+35 minutes later, a second one from an optimized read of the RTL, which left 26 registers without a partner and reported 233 of them as
+different. The same netlist passed that check in runs 21 and 24 and in a run
+of the 1.1 configuration alone on run 23's database. `make signoff` now runs
+the configurations in two waves of two, so that the command's part of run
+24 took 80 minutes against run 23's 47; why the command turned to the second
+comparison was not found, so the check may fail the same way under a heavier
+load. The synchronizer
 delay probe and the fast requester reach inside the block or outside the
 sign-off bench's rules, so the runs that catch two of the hand-placed
 mutants (the condition that sets `withdrawal_seen`, and the accept guard on
@@ -272,7 +276,7 @@ special wiring, and the router misses some Metal2 spacings to such wiring,
 which the ECO's own rule check on the spliced database catches. The register
 port ECO then retries with another tree net or scan position (three attempts
 in runs 21 and 23), and the test-mode ECO reroutes the held neighbours that
-the markers name (six attempts and nine neighbour nets in run 23),
+the markers name (six attempts and nine neighbour nets in runs 23 and 24),
 so it moves nine nets that it does not change logically. The test-mode ECO's
 placement of its buffer copies the register port ECO's routine. The capture
 constraints cannot express the protocol's dead cycles, so they time the reset
