@@ -5,6 +5,7 @@ CONFIG := signoff/mljet_dpd.toml
 ECO_CONFIG := signoff/mljet_dpd_trunk_eco.toml
 REGPORT_CONFIG := signoff/mljet_dpd_regport_eco.toml
 DFT_CONFIG := signoff/mljet_dpd_dft_eco.toml
+POWER_CONFIG := signoff/mljet_dpd_power_eco.toml
 
 .PHONY: all ci model-test cases-check bench mutants coverage early signoff clean
 
@@ -25,9 +26,9 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
-# The released database is the test-mode ECO's, and a plain make views
+# The released database is the power-recovery ECO's, and a plain make views
 # writes its views
-RELEASE_SOURCE := $(abspath build/dft/final)
+RELEASE_SOURCE := $(abspath build/power/final)
 VIEWS_SOURCE ?= $(RELEASE_SOURCE)
 
 include flow/flow.mk
@@ -40,6 +41,7 @@ include tb/bench.mk
 include eco/regport_eco.mk
 include eco/regport/bench.mk
 include eco/dft_eco.mk
+include eco/power_eco.mk
 
 # Own checks of what the sign-off command does not measure
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-audit check-audit-bad \
@@ -47,12 +49,13 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad chec
   check-resets check-resets-bad regport-sweeps-rtl regport-sweeps-netlist regport-sweeps-frozen \
   regport-mutants regport-mutants-bad
 
-# The released database is the test-mode ECO's
-RELEASE_DB := $(DFT_BUILD)/final/final.odb
-RELEASE_STEM := $(DFT_BUILD)/final/final
+# The released database is the power-recovery ECO's; its scan chains are
+# those of the test-mode ECO, which the power ECO leaves as they are
+RELEASE_DB := $(POWER_BUILD)/final/final.odb
+RELEASE_STEM := $(POWER_BUILD)/final/final
 RELEASE_CHECKS := SCAN_DB=$(RELEASE_DB) SCAN_CHAIN_REPORT=$(DFT_BUILD)/scan_chains.txt AUDIT_DB=$(RELEASE_DB) CLOCK_DB=$(RELEASE_DB) \
   CLOCK_SPEF=$(RELEASE_STEM).spef RESET_DB=$(RELEASE_DB) RESET_SPEF_STEM=$(RELEASE_STEM) \
-  CONVERTER_DB=$(RELEASE_DB) CONVERTER_SPEF=$(RELEASE_STEM).spef VIEWS_SOURCE=$(DFT_BUILD)/final \
+  CONVERTER_DB=$(RELEASE_DB) CONVERTER_SPEF=$(RELEASE_STEM).spef VIEWS_SOURCE=$(POWER_BUILD)/final \
   FOUR_STATE_NETLIST=$(RELEASE_STEM).v SCAN_DEF=$(abspath build/views/mljet_dpd.scandef)
 
 # Hand-off views and their checks
@@ -62,7 +65,8 @@ check-views: check-views-lef check-views-lef-bad check-views-timing check-views-
   check-converter-pins check-converter-pins-bad
 
 # Placement picture by unit, classes of the worst paths and the ECO's records
-reports: unit-image path-classes path-classes-bad eco-causes eco-images check-clocks-release regport-images dft-images
+reports: unit-image path-classes path-classes-bad eco-causes eco-images check-clocks-release regport-images dft-images \
+  power-images
 
 # Clock figures of the release 1.0 database, for comparison
 check-clocks-release:
@@ -70,15 +74,16 @@ check-clocks-release:
 	  CLOCK_DB=$(FLOW_BUILD)/final/final.odb CLOCK_SPEF=$(FLOW_BUILD)/final/final.spef
 
 # Rebuild every result from a clean checkout, then sign off
-# The configurations of releases 1.0 to 1.3 run in two waves of two, the
-# first beside the project's own checks and the views, which all read the 1.3
-# database. With all four beside the checks the cores were oversubscribed,
-# and in run 23 the RTL check of one configuration fell back to a second
-# comparison that failed, although the same netlist passes it alone.
+# The configurations of releases 1.0 to 1.4 run in two waves: the first (1.4
+# and 1.3) beside the project's own checks and the views, which all read the
+# 1.4 database, the second (1.2, 1.1 and 1.0) alone. With four
+# configurations beside the checks the cores were oversubscribed, and in run
+# 23 the RTL check of one configuration fell back to a second comparison that
+# failed, although the same netlist passes it alone.
 # Every part runs even when another fails, and the target fails at the end if
 # any part did.
-SIGNOFF_WAVE_1 := mljet_dpd_dft_eco:$(DFT_CONFIG) mljet_dpd_trunk_eco:$(ECO_CONFIG)
-SIGNOFF_WAVE_2 := mljet_dpd_regport_eco:$(REGPORT_CONFIG) mljet_dpd:$(CONFIG)
+SIGNOFF_WAVE_1 := mljet_dpd_power_eco:$(POWER_CONFIG) mljet_dpd_dft_eco:$(DFT_CONFIG)
+SIGNOFF_WAVE_2 := mljet_dpd_regport_eco:$(REGPORT_CONFIG) mljet_dpd_trunk_eco:$(ECO_CONFIG) mljet_dpd:$(CONFIG)
 SIGNOFF_RUNS := $(SIGNOFF_WAVE_1) $(SIGNOFF_WAVE_2)
 define signoff_wave
 	for entry in $(1); do \
@@ -88,7 +93,7 @@ define signoff_wave
 	done
 endef
 
-signoff: flow-final eco-final regport-final dft-final
+signoff: flow-final eco-final regport-final dft-final power-final
 	@mkdir -p build/signoff; \
 	$(call signoff_wave,$(SIGNOFF_WAVE_1)); \
 	status=0; \
@@ -108,9 +113,9 @@ signoff: flow-final eco-final regport-final dft-final
 	exit $$status
 
 # Everything that CI runs on a landing
-ci: model-test regport-rtl
+ci: model-test regport-rtl check-power-changes check-power-changes-bad
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	signoff run $(DFT_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_dft
+	signoff run $(POWER_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_power
 	$(MAKE) regport-mutants
 	$(MAKE) ci-flow
 
