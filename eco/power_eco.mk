@@ -112,6 +112,7 @@ BREAKDOWN_STAGES := scan=$(FLOW_BUILD)/scan.odb placed=$(FLOW_BUILD)/placed.odb 
   eco_1=$(FLOW_BUILD)/final/eco_1.odb final=$(FLOW_BUILD)/final/final.odb 1.1=$(ECO_BUILD)/final/final.odb \
   1.2=$(REGPORT_BUILD)/final/final.odb 1.3=$(DFT_BUILD)/final/final.odb
 BREAKDOWN_EXTRA ?=
+BREAKDOWN_TITLE ?= Power breakdown
 .PHONY: power-breakdown
 power-breakdown:
 	test -n "$(BREAKDOWN_SIGNOFF)" -a -n "$(BREAKDOWN_STEM)" -a -n "$(BREAKDOWN_OUT)" \
@@ -129,7 +130,7 @@ power-breakdown:
 	  $(FLOW_SCRIPTS)/run_stage.sh power_slack $(ECO_SCRIPTS)/power_slack.tcl
 	python3 $(ECO_SCRIPTS)/power_breakdown.py --signoff $(BREAKDOWN_SIGNOFF) \
 	  --stages $(foreach entry,$(BREAKDOWN_STAGES) $(BREAKDOWN_EXTRA),$(firstword $(subst =, ,$(entry)))=$(BREAKDOWN_WORK)/cells_$(firstword $(subst =, ,$(entry))).tsv) \
-	  --slack $(BREAKDOWN_WORK)/slack_$(notdir $(BREAKDOWN_OUT)).tsv --out $(BREAKDOWN_OUT)
+	  --slack $(BREAKDOWN_WORK)/slack_$(notdir $(BREAKDOWN_OUT)).tsv --out $(BREAKDOWN_OUT) --title "$(BREAKDOWN_TITLE)"
 
 # The region with the most changes, before and after: the run on the start
 # database chooses the frame

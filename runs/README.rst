@@ -289,6 +289,23 @@ the fix.
      - 774,758
      - `Test-mode ECO on the release 1.2 database <r16_dft_eco.rst>`_
 
+   * - 25
+     - 1.0 to 1.3 rebuilt at commit 9aa9e0d (the design of run 24); 1.4 power-recovery ECO
+       (development)
+     - ``make dft-final`` from an empty build folder, the sign-off command's
+       power run on 1.3, the choice and refinement of the change list, the
+       three attempts, and the ECO stage of 1.4: the route of the
+       changed nets was stopped in its second attempt (50 router markers,
+       iteration 6 of 16); 1.4 is not extracted or signed off
+     - 0.121 on 1.3 (flow STA); 1.4 before routing
+       +0.119 (placement estimates on the changed nets)
+     - 0.000
+     - 0.031
+     - 0
+     - 1.4 not routed
+     - 774,758 (1.3)
+     - `Power-recovery ECO on the release 1.3 database <r17_power_eco.rst>`_
+
 Runtimes of run 24 on eight threads, in one ``make signoff`` of 165
 minutes: the flow to the 1.0 GDS 58 minutes, the trunk ECO 2, the register
 port ECO 7 and the test-mode ECO 17 (again six edit and route attempts), then

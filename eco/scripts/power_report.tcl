@@ -4,7 +4,8 @@
 # POWER_MODE: func, capture or shift
 # Writes reports/power_timing_DB_MODE.txt: setup WNS and TNS at the slow
 # corner, hold WNS at slow and fast, the endpoints within 50 ps and 100 ps of
-# zero setup slack at slow, and the slew, capacitance and fanout misses.
+# zero setup slack at slow (and 150 ps and 200 ps), and the slew,
+# capacitance and fanout misses.
 
 source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 
@@ -23,17 +24,16 @@ set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_constraints $mode
 
-set near_50 0
-set near_100 0
-set paths [find_timing_paths -path_delay max -corner slow -slack_max 0.1 -group_path_count 1000000 \
+# Endpoints within 50, 100, 150 and 200 ps of zero setup slack
+set near [dict create 50 0 100 0 150 0 200 0]
+set paths [find_timing_paths -path_delay max -corner slow -slack_max 0.2 -group_path_count 1000000 \
   -endpoint_path_count 1]
 foreach path $paths {
   set slack [get_property $path slack]
-  if {$slack <= 0.05} {
-    incr near_50
-  }
-  if {$slack <= 0.1} {
-    incr near_100
+  foreach ps [dict keys $near] {
+    if {$slack <= $ps / 1000.0} {
+      dict incr near $ps
+    }
   }
 }
 set electrical [report_check_types -max_slew -max_capacitance -max_fanout -violators]
@@ -58,8 +58,9 @@ dict for {name worst} $clock_wns {
 }
 puts $file [format "hold_wns_slow %.3f" [sta::worst_slack -min -corner slow]]
 puts $file [format "hold_wns_fast %.3f" [sta::worst_slack -min -corner fast]]
-puts $file "setup_endpoints_within_50ps $near_50"
-puts $file "setup_endpoints_within_100ps $near_100"
+dict for {ps count} $near {
+  puts $file "setup_endpoints_within_${ps}ps $count"
+}
 puts $file "slew_cap_fanout_misses $misses"
 close $file
 puts [exec cat $build_dir/reports/power_timing_${db}_$mode.txt]

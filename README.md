@@ -72,6 +72,47 @@ those of the 1.3 database unless a row says otherwise.
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control (run 24, each of the four configurations; the sample differs between runs), and 6 of 6 hand-placed mutants of the register port fix | `signoff` mutants, `make regport-mutants` |
 | Hand-off views | built and read back | LEF, GDS, Liberty of the functional mode at three corners and of the shift and capture modes at slow and fast, netlists, SPEF, SDC of the three modes and the SCANDEF, from the 1.3 database; every timing figure of the models within 5 ps of the block in its mode (largest 3.5 ps) and none optimistic for hold by more than 2 ps (most 0.3 ps); each check rejects its planted faults | `make check-views`, `make check-scan` |
 
+## Release 1.4 (in development, not signed off)
+
+Release 1.4 is a power-recovery ECO on a copy of the 1.3 database: sizing
+and buffering only, with registers, clock gates, clock buffers, clock nets,
+pins, outline, supply wiring, reserved tracks and TopMetal2 as released, so
+that the abstract and the clock figures of 1.3 stay. The RTL of 1.2, the
+frozen constraints and the flow scripts stay as they are, and
+`make power-final` (eco/power_eco.mk) builds it in `build/power`. Its
+configuration is signoff/mljet_dpd_power_eco.toml, with goals of at most
+46.8 mW of workload power (5% below 1.3's 49.28 mW) and no more cell area
+than 1.3's 774,758 µm², and a setup margin of +0.10 ns at the slow corner.
+`make signoff` now builds 1.0 to 1.4 and signs the five configurations, and
+the views, own checks and CI read the 1.4 database and configuration; a
+full `make signoff` with 1.4 has not run yet, so 1.4 is not released and the
+figures in the table above remain release 1.3's (run 24).
+
+Where the power of 1.3 goes, from the sign-off command's per-instance power
+table (run 25; runs record, Power-recovery ECO on the release 1.3
+database): the clock network 15.96 mW, registers 22.00 mW, combinational
+logic 8.71 mW and the SRAMs 2.61 mW. The ECO may change only the
+combinational logic, and most of that is the switching of nets that stay
+whatever drives them, so sizing and buffering can recover well under 1 mW:
+the goal of 46.8 mW is out of reach. Three attempts, each estimated on the
+1.3 database with placement wires (run 25, `make power-attempts`):
+
+- the resizer's own `repair_timing -recover_power`: 0.10 mW, with the setup
+  margin lost (+0.061 ns) and 166 slew and capacitance misses; rejected;
+- removal of repair buffers and downsizing by slack, each change undone on a
+  limit or a path under +0.14 ns: 0.50 mW over every changeable cell, and
+  0.43 mW over the cells that draw at least 0.1 µW of internal power, which
+  is the ECO's list (691 buffers removed, 905 cells downsized, 2,629 nets to
+  route; eco/power/changes.txt);
+- the bound, every removable buffer removed and every other changeable cell
+  at its smallest size with timing ignored: 0.64 mW.
+
+The power goal stays open with the best figure once 1.4 is signed. The
+sign-off command refuses a signoff/pending beside the locked tb/pending
+("there are two lists of open items ... keep one"), and tb/pending, which
+holds one row `*` while the testbench is held, may not change, so the goal
+is not listed in signoff/pending; it stands here and in the runs record.
+
 ## Release 1.3
 
 Release 1.3 is commit 437ef31 on main. It is the release 1.2 design with a
@@ -252,6 +293,19 @@ to 1.2 keep both (their four-state run counts 1160 samples of an unknown
 `scan_out`, which the check, now judging `scan_out`, fails on the 1.2
 netlist as one of its bad inputs). Nothing stands in signoff/pending.
 
+Open, release 1.4: the ECO's change list, stage, attempts and configuration
+are in the repository, but the routed 1.4 database has not been signed off,
+the project's own checks and the views have not run on it, and no
+`make signoff` of the five configurations has run. The power goal of
+46.8 mW is out of reach of sizing and buffering (the bound is about 0.64 mW
+below 1.3, the chosen list about 0.43 mW, both estimates); it cannot be
+listed in signoff/pending beside the locked tb/pending, whose one row `*`
+covers every item while the testbench is held, so a failing goal reads as
+an open item rather than a failure. Whether the command also flags that
+row when nothing fails under it (its rule for rows) is not known until a
+full run. The choice of the change list does not time the shift and
+capture modes; the ECO stage's reports and the sign-off command do.
+
 Known weaknesses: the mutants that no run catches and the bench's blind
 spots (tb/README.rst). The mutant sample differs between runs of the
 sign-off command, so the mutant figure above is run 24's. In run 23, with
@@ -301,8 +355,8 @@ DRC did not check density.
 ## Hand-off views
 
 `make views` builds the views into `build/views/` from the database in
-`VIEWS_SOURCE`, which is the released 1.3 database (`build/dft/final`) unless
-you give another, and `make check-views` builds them and reads each one back.
+`VIEWS_SOURCE`, which is now the 1.4 database (`build/power/final`) unless
+you give another (`VIEWS_SOURCE=build/dft/final` for the released 1.3), and `make check-views` builds them and reads each one back.
 None is committed.
 
 | View | File | Checked by |
@@ -332,13 +386,15 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-tests, `signoff run --only lock,design,bench,coverage,mutants` on the frozen design and on the released one (the 1.3 configuration, whose design is the patched RTL of 1.2), the hand-placed mutants of the register port fix, and the flow through placement with the floorplan check, its bad-input test and `signoff run --early` |
+| `make ci` | The test command: model self-tests, the check that the 1.4 configuration's changes file is what the committed change list gives, with its bad-input test, `signoff run --only lock,design,bench,coverage,mutants` on the frozen design and on the 1.4 configuration (whose design is the patched RTL of 1.2, as in 1.3), the hand-placed mutants of the register port fix, and the flow through placement with the floorplan check, its bad-input test and `signoff run --early` |
 | `make bench` | The bench under the sign-off command |
 | `make flow-final` | Synthesis, scan, floorplan, placement, scan stitching, clock tree, routing (trunks first), ECO and GDS of release 1.0, each stage redone when its inputs' content or the thread count changes |
 | `make eco-final` | The trunk ECO of release 1.1 on a copy of the 1.0 database, with its GDS, in `build/eco` |
 | `make regport-final` | The register port ECO of release 1.2 on a copy of the 1.1 database: the patched RTL copy, its synthesis, the derived change, edit, route, extraction, checks and GDS, in `build/regport` |
 | `make dft-final` | The test-mode ECO of release 1.3 on a copy of the 1.2 database: chain tails re-stitched, the named hold buffer, route of the touched nets, extraction, checks, test-mode timing reports and GDS, in `build/dft` |
-| `make signoff` | `make flow-final`, `make eco-final`, `make regport-final` and `make dft-final`, then the sign-off command on the four configurations beside the project's own checks, the views with their checks and the reports, all on the 1.3 database; fails at the end if any part failed |
+| `make power-final` | The power-recovery ECO of release 1.4 on a copy of the 1.3 database: the committed change list applied (the stage fails if a change lies on a limit or slack miss), fill, route of the changed nets, extraction, checks, timing reports of the three modes on 1.3 and 1.4, and GDS, in `build/power` |
+| `make power-activity`, `make power-breakdown`, `make power-choice`, `make power-attempts`, `make power-images` | The sign-off command's power run on the 1.3 database, the power breakdown by group, unit and origin, the choice of the change list again (for comparison with the committed one), the three attempts with their estimates, and the region with the most changes before and after |
+| `make signoff` | `make flow-final` to `make power-final`, then the sign-off command on the five configurations beside the project's own checks, the views with their checks and the reports, all on the 1.4 database; fails at the end if any part failed |
 | `make views`, `make check-views` | The hand-off views, and their checks with the bad-input tests |
 | `make check-audit`, `check-scan`, `check-clocks`, `check-four-state`, `check-utilization`, `check-resets`, `unit-size` | The project's own checks of what the sign-off command does not measure |
 | `make unit-image`, `make path-classes` | The placement picture by unit and the classes of the 20 worst setup paths |
@@ -357,5 +413,8 @@ testbench (tb/README.rst) and the runs record (runs/README.rst). Open sign-off
 items stand in signoff/pending with their figures and causes. The sign-off
 configurations are signoff/mljet_dpd.toml (the 1.0 database),
 signoff/mljet_dpd_trunk_eco.toml (the 1.1 database),
-signoff/mljet_dpd_regport_eco.toml (the 1.2 database) and
-signoff/mljet_dpd_dft_eco.toml (the 1.3 database, released).
+signoff/mljet_dpd_regport_eco.toml (the 1.2 database),
+signoff/mljet_dpd_dft_eco.toml (the 1.3 database, released) and
+signoff/mljet_dpd_power_eco.toml (the 1.4 database, in development, with
+signoff/mljet_dpd_power_eco.changes.toml, generated from eco/power/changes.txt
+by eco/scripts/power_except.py).
