@@ -296,7 +296,7 @@ the fix.
        power run on 1.3, the choice and refinement of the change list, the
        three attempts, and the ECO stage of 1.4: the route of the
        changed nets was stopped in its second attempt (50 router markers,
-       iteration 6 of 16); 1.4 is not extracted or signed off
+       in the fifth of 16 iterations); 1.4 is not extracted or signed off
      - 0.121 on 1.3 (flow STA); 1.4 before routing
        +0.119 (placement estimates on the changed nets)
      - 0.000

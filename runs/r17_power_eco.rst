@@ -205,15 +205,15 @@ mode on the 1.3 and 1.4 databases (eco/scripts/power_report.tcl).
 
 The route of the chosen list, with every other net held as special wiring:
 
-- Attempt 1 (2,629 nets): 10,869 router markers after the first iteration,
-  744 after the sixteenth (467 Metal2 shorts and 277 Metal2 spacings), each
-  between a rerouted net and a held one beside a resized or removed cell's
-  pins. The stage adds the held nets that the markers name, 438, to the next
-  attempt.
-- Attempt 2 (3,067 nets): 10,869 markers after the first iteration, 53
-  after the fourth, then 50; each later iteration took about ten minutes,
-  against two for the first ones. The run was stopped at iteration 6 of
-  16, so no routed 1.4 database exists yet.
+- Attempt 1 (2,629 nets): 11,192 router markers after the first
+  iteration, 1,278 after the fourth, 744 at the end (467 Metal2 shorts and
+  277 Metal2 spacings), each between a rerouted net and a
+  held one beside a resized or removed cell's pins. The stage adds the held
+  nets that the markers name, 438, to the next attempt.
+- Attempt 2 (3,067 nets): 10,869, 4,835, 4,593 and 318 markers after the
+  first four iterations; the fifth brought them to 50 and was still running
+  after 35 minutes (the first iterations took 2 to 4 minutes each) when the
+  run was stopped, so no routed 1.4 database exists yet.
 
 A route that holds every other net fixed has served the earlier ECOs, which
 touched 10 to 20 nets. At 2,600 nets spread over the die it meets the held

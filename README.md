@@ -86,7 +86,11 @@ than 1.3's 774,758 µm², and a setup margin of +0.10 ns at the slow corner.
 `make signoff` now builds 1.0 to 1.4 and signs the five configurations, and
 the views, own checks and CI read the 1.4 database and configuration; a
 full `make signoff` with 1.4 has not run yet, so 1.4 is not released and the
-figures in the table above remain release 1.3's (run 24).
+figures in the table above remain release 1.3's (run 24). In run 25 the
+route of the changed nets, with every other net held as special wiring as
+in the earlier ECOs, was still clearing its last 50 router markers in its
+second attempt when the run was stopped, so no routed 1.4 database exists
+yet (runs record, Power-recovery ECO on the release 1.3 database).
 
 Where the power of 1.3 goes, from the sign-off command's per-instance power
 table (run 25; runs record, Power-recovery ECO on the release 1.3
@@ -95,7 +99,8 @@ logic 8.71 mW and the SRAMs 2.61 mW. The ECO may change only the
 combinational logic, and most of that is the switching of nets that stay
 whatever drives them, so sizing and buffering can recover well under 1 mW:
 the goal of 46.8 mW is out of reach. Three attempts, each estimated on the
-1.3 database with placement wires (run 25, `make power-attempts`):
+1.3 database with placement wires (run 25, the steps that
+`make power-attempts` scripts, run one by one):
 
 - the resizer's own `repair_timing -recover_power`: 0.10 mW, with the setup
   margin lost (+0.061 ns) and 166 slew and capacitance misses; rejected;
