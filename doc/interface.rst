@@ -146,8 +146,9 @@ protocol).
 Every sample is a pair of 16-bit two's complement words. An input is sampled on
 the rising edge of ``clk_core`` at which its valid strobe is high. An output
 strobe is high for exactly one cycle for each sample, and the output words hold
-their value until the next strobe. While the ``clk_core`` logic is in reset no
-input is accepted, and ``dac_valid`` and ``itp_out_valid`` are low.
+their value until the next strobe. A core reset clears them to 0. While the
+``clk_core`` logic is in reset no input is accepted, and ``dac_valid`` and
+``itp_out_valid`` are low.
 
 Latency is counted in rising edges of ``clk_core``. A sample sampled at edge
 ``t`` appears after edge ``t + L``.
@@ -184,13 +185,14 @@ The register port uses a four-phase handshake on ``clk_reg``.
    ``reg_ack`` low.
 
 Counting the first ``clk_reg`` edge that samples ``reg_req`` high as edge 1,
-``reg_ack`` rises at edge 7 for a control register and at edge 8 to 16 for a
-memory window. It falls at the third edge after ``reg_req`` falls. The
-handshake needs ``clk_core`` to run at least as fast as ``clk_reg``, which the
-functional mode ensures. The two clocks may have any phase, also edges
-together. Scan shift does not use it. An access to a memory window waits in
-addition for a free cycle of the memory, which is at most 12 ``clk_core``
-cycles.
+``reg_ack`` rises at edge 7 for an address below ``0x100``, and at edge 8 to 16
+for any other address. It falls at the third edge after ``reg_req`` falls.
+These counts hold at the functional periods (7.29 ns for ``clk_core`` and
+20 ns for ``clk_reg``). The handshake needs ``clk_core`` to run at least as
+fast as ``clk_reg``, which the functional mode ensures. The two clocks may
+have any phase, also edges together. Scan shift does not use it. An access to
+a memory window waits in addition for a free cycle of the memory, which is at
+most 12 ``clk_core`` cycles.
 
 Register map
 ------------
@@ -285,17 +287,17 @@ ignores writes. Bits outside a register's fields read as 0.
      - observation capture word ``i``
      - read, write
      - kept
-     - ``z[i]``, ``i`` from 0 to 511
+     - ``z[i]``, ``i`` from 0 to 511, real part in bits 31:16, imaginary in 15:0
    * - ``0xA00 + i``
      - predistorter input capture word ``i``
      - read, write
      - kept
-     - ``u[i]``, ``i`` from 0 to 511
+     - ``u[i]``, ``i`` from 0 to 511, real part in bits 31:16, imaginary in 15:0
    * - ``0xC00 + j``
      - bulk-delay word ``j``
      - read, write
      - kept
-     - ``e[n]`` for the latest ``n`` with ``n mod 256 = j``
+     - ``e[n]`` for the latest ``n`` with ``n mod 256 = j``, real part in bits 31:16, imaginary in 15:0
 
 Taps exist for ``k`` from 0 to ``15·CANCELLER_LANES − 1``. Tap addresses above
 those read as 0. The reset column says "kept" where the contents are in SRAM,
@@ -381,7 +383,7 @@ value.
      - ``pd_adapt`` is set but ``pd_bypass`` holds the predistorter loop
    * - 7
      - ``capture_dropped``
-     - A capture was dropped because a stream lost or gained a sample, and no capture has finished since
+     - A capture was dropped, and no capture has finished since. The count difference of the two streams (interpolator samples less observation samples) changed: a stream lost or gained a sample, or the streams have gaps and ``obs_valid`` lags by at least their smallest spacing
 
 Requests that meet
 ------------------
@@ -402,7 +404,7 @@ Requests that meet
    * - Register access to a capture word during a capture or a pass
      - Order is free. Reads return the word as it stands, writes land, and a pass may use a written word
    * - Register access to a bulk-delay word
-     - Order is free against the canceller's own write of that word
+     - Order is free against the canceller's own write of that word. The reference line reads the SRAM, so a written word is the reference of every line shift that reads it after the write
    * - Arm while a capture runs or a pass reads the buffers
      - The arm is pending, ``STATUS.arm_pending`` is set, and the capture starts when the buffers are released
    * - Arm while the sequencer owns the buffers, with or without a finished capture
@@ -410,19 +412,23 @@ Requests that meet
    * - Arm while a software capture runs
      - The arm is pending until software releases the buffers
    * - Register write to a tap while the canceller runs
-     - The next estimate or the one after it uses the written value
+     - The next estimate that the lanes form after the write, or the one after it, uses the written value, so the first sample to use it is one of the three that follow the write
    * - ``BULK_DELAY`` write or ``ec_enable`` change while the canceller runs
      - Takes effect within two samples, as the specification states
+   * - ``STEP``, ``LOOP_GAIN`` or ``ALIGN`` write while the loops run
+     - ``mu_c`` and ``mu_p`` act from the next tap or table update that the engine scales, and ``g`` from the next error that a pass forms, so the taps of one canceller update, or the updates of one pair, can mix the old and the new value. ``A`` acts from the next capture start
    * - Arm while software owns a finished capture
      - A new software capture starts at once over the old one
    * - Abort during a pass
      - The capture is freed and the engine ends the pass after the current pair
+   * - Arm and release in one write without abort
+     - Release acts first, then the arm
    * - Arm, release and abort in one write
      - Abort acts, the others are ignored
    * - Clearing ``pd_adapt`` or ``ec_adapt`` in the middle of an update
      - Updates already issued complete. No write-back is lost
    * - Setting ``pd_bypass`` with ``pd_adapt`` set
-     - The sequencer ends its capture or pass as above and sets ``STATUS.pd_held``. A write-back already offered to the table lands within 12 cycles, and no table word changes after that while bypass is set
+     - The sequencer ends its capture or pass as above and sets ``STATUS.pd_held``. Setting ``pd_bypass`` drops the write-backs of the current pair that are not yet offered to a table. A write-back already offered to the table lands within 12 cycles, and no table word changes after that while bypass is set
 
 Resets
 ------
@@ -484,10 +490,10 @@ register transfer. SRAM contents survive either reset.
      - Not performed
    * - after the request flag rises, before the core takes the words
      - Performed or not, as the core's request synchronizer resolves the fall
-   * - after the core takes the words of a control register access
+   * - after the core takes the words of an access to an address below ``0x100``
      - Performed (a write lands, a read changes nothing)
-   * - while the core waits for a memory slot or its memory access
-     - Performed when the slot comes
+   * - while the core serves an access to any other address, before its acknowledge
+     - Performed when its slot comes
    * - after the core's acknowledge, before ``reg_ack`` rises
      - Performed
    * - while ``reg_ack`` is high

@@ -296,7 +296,8 @@ When the capture has finished it runs a pass, releases the buffers, adds one to
 after one pass and clears ``pd_adapt``. The buffers are then free, and they
 keep the capture that the pass used until the next capture starts. Clearing ``pd_adapt`` or setting ``pd_bypass`` ends the
 sequencer's capture at once, or ends its pass after the current pair, and
-releases the buffers.
+releases the buffers. Setting ``pd_bypass`` drops the write-backs of the
+current pair that are not yet offered to a table.
 
 Capture and alignment
 ---------------------
@@ -323,7 +324,8 @@ cycle of ``u[0]`` on the number of interpolator samples less the number of
 observation samples takes one value at every interpolator strobe and one at
 every observation strobe. The first strobe of each kind after ``u[0]`` sets
 its value. If a later strobe shows another value before both halves are full,
-a sample was lost or added on one stream and the later pairs would not match.
+a stream lost or gained a sample, or the streams have gaps and ``obs_valid``
+lags by at least their smallest spacing.
 The capture is then dropped: the buffers are freed, ``STATUS.captured`` stays
 clear and ``STATUS.capture_dropped`` is set. A pending arm is kept, and the
 sequencer arms again as it does after an abort, so no pass ever reads a
