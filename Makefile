@@ -6,6 +6,7 @@ ECO_CONFIG := signoff/mljet_dpd_trunk_eco.toml
 REGPORT_CONFIG := signoff/mljet_dpd_regport_eco.toml
 DFT_CONFIG := signoff/mljet_dpd_dft_eco.toml
 POWER_CONFIG := signoff/mljet_dpd_power_eco.toml
+CANCELLER_CONFIG := signoff/mljet_dpd_canceller_eco.toml
 
 .PHONY: all ci model-test cases-check bench mutants coverage early signoff clean
 
@@ -26,9 +27,9 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
-# The released database is the power-recovery ECO's, and a plain make views
-# writes its views
-RELEASE_SOURCE := $(abspath build/power/final)
+# The released database is the canceller ECO's, and a plain make views writes
+# its views
+RELEASE_SOURCE := $(abspath build/canceller/final)
 VIEWS_SOURCE ?= $(RELEASE_SOURCE)
 
 include flow/flow.mk
@@ -42,20 +43,21 @@ include eco/regport_eco.mk
 include eco/regport/bench.mk
 include eco/dft_eco.mk
 include eco/power_eco.mk
+include eco/canceller_eco.mk
+include eco/canceller/bench.mk
 
 # Own checks of what the sign-off command does not measure
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-audit check-audit-bad \
   check-four-state check-four-state-bad check-utilization check-clocks unit-size unit-size-bad \
   check-resets check-resets-bad regport-sweeps-rtl regport-sweeps-netlist regport-sweeps-frozen \
-  regport-mutants regport-mutants-bad
+  regport-mutants regport-mutants-bad canceller-bench-lanes canceller-bench-frozen canceller-bench-netlist
 
-# The released database is the power-recovery ECO's; its scan chains are
-# those of the test-mode ECO, which the power ECO leaves as they are
-RELEASE_DB := $(POWER_BUILD)/final/final.odb
-RELEASE_STEM := $(POWER_BUILD)/final/final
-RELEASE_CHECKS := SCAN_DB=$(RELEASE_DB) SCAN_CHAIN_REPORT=$(DFT_BUILD)/scan_chains.txt AUDIT_DB=$(RELEASE_DB) CLOCK_DB=$(RELEASE_DB) \
+# The released database is the canceller ECO's
+RELEASE_DB := $(CANCELLER_BUILD)/final/final.odb
+RELEASE_STEM := $(CANCELLER_BUILD)/final/final
+RELEASE_CHECKS := SCAN_DB=$(RELEASE_DB) SCAN_CHAIN_REPORT=$(CANCELLER_BUILD)/scan_chains.txt AUDIT_DB=$(RELEASE_DB) CLOCK_DB=$(RELEASE_DB) \
   CLOCK_SPEF=$(RELEASE_STEM).spef RESET_DB=$(RELEASE_DB) RESET_SPEF_STEM=$(RELEASE_STEM) \
-  CONVERTER_DB=$(RELEASE_DB) CONVERTER_SPEF=$(RELEASE_STEM).spef VIEWS_SOURCE=$(POWER_BUILD)/final \
+  CONVERTER_DB=$(RELEASE_DB) CONVERTER_SPEF=$(RELEASE_STEM).spef VIEWS_SOURCE=$(CANCELLER_BUILD)/final \
   FOUR_STATE_NETLIST=$(RELEASE_STEM).v SCAN_DEF=$(abspath build/views/mljet_dpd.scandef)
 
 # Hand-off views and their checks
@@ -66,7 +68,7 @@ check-views: check-views-lef check-views-lef-bad check-views-timing check-views-
 
 # Placement picture by unit, classes of the worst paths and the ECO's records
 reports: unit-image path-classes path-classes-bad eco-causes eco-images check-clocks-release regport-images dft-images \
-  power-images
+  canceller-images
 
 # Clock figures of the release 1.0 database, for comparison
 check-clocks-release:
@@ -74,15 +76,16 @@ check-clocks-release:
 	  CLOCK_DB=$(FLOW_BUILD)/final/final.odb CLOCK_SPEF=$(FLOW_BUILD)/final/final.spef
 
 # Rebuild every result from a clean checkout, then sign off
-# The configurations of releases 1.0 to 1.4 run in two waves: the first (1.4
-# and 1.3) beside the project's own checks and the views, which all read the
-# 1.4 database, the second (1.2, 1.1 and 1.0) alone. With four
+# The configurations of the releases run in two waves: the first (1.5 and
+# 1.3) beside the project's own checks and the views, which all read the 1.5
+# database, the second (1.2, 1.1 and 1.0) alone. The power-recovery ECO is
+# on hold, so neither its stage nor its configuration runs here. With four
 # configurations beside the checks the cores were oversubscribed, and in run
 # 23 the RTL check of one configuration fell back to a second comparison that
 # failed, although the same netlist passes it alone.
 # Every part runs even when another fails, and the target fails at the end if
 # any part did.
-SIGNOFF_WAVE_1 := mljet_dpd_power_eco:$(POWER_CONFIG) mljet_dpd_dft_eco:$(DFT_CONFIG)
+SIGNOFF_WAVE_1 := mljet_dpd_canceller_eco:$(CANCELLER_CONFIG) mljet_dpd_dft_eco:$(DFT_CONFIG)
 SIGNOFF_WAVE_2 := mljet_dpd_regport_eco:$(REGPORT_CONFIG) mljet_dpd_trunk_eco:$(ECO_CONFIG) mljet_dpd:$(CONFIG)
 SIGNOFF_RUNS := $(SIGNOFF_WAVE_1) $(SIGNOFF_WAVE_2)
 define signoff_wave
@@ -93,7 +96,7 @@ define signoff_wave
 	done
 endef
 
-signoff: flow-final eco-final regport-final dft-final power-final
+signoff: flow-final eco-final regport-final dft-final canceller-final
 	@mkdir -p build/signoff; \
 	$(call signoff_wave,$(SIGNOFF_WAVE_1)); \
 	status=0; \
@@ -113,9 +116,9 @@ signoff: flow-final eco-final regport-final dft-final power-final
 	exit $$status
 
 # Everything that CI runs on a landing
-ci: model-test regport-rtl check-power-changes check-power-changes-bad
+ci: model-test regport-rtl canceller-rtl check-power-changes check-power-changes-bad
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	signoff run $(POWER_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_power
+	signoff run $(CANCELLER_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_canceller
 	$(MAKE) regport-mutants
 	$(MAKE) ci-flow
 
