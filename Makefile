@@ -50,7 +50,8 @@ include eco/canceller/bench.mk
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-audit check-audit-bad \
   check-four-state check-four-state-bad check-utilization check-clocks unit-size unit-size-bad \
   check-resets check-resets-bad regport-sweeps-rtl regport-sweeps-netlist regport-sweeps-frozen \
-  regport-mutants regport-mutants-bad canceller-bench-lanes canceller-bench-frozen canceller-bench-netlist
+  regport-mutants regport-mutants-bad canceller-bench-lanes canceller-bench-frozen canceller-bench-netlist \
+  canceller-mutants canceller-mutants-bad
 
 # The released database is the canceller ECO's
 RELEASE_DB := $(CANCELLER_BUILD)/final/final.odb
@@ -100,10 +101,9 @@ signoff: flow-final eco-final regport-final dft-final canceller-final
 	@mkdir -p build/signoff; \
 	$(call signoff_wave,$(SIGNOFF_WAVE_1)); \
 	status=0; \
-	CHECK_DB=$(RELEASE_DB) FINAL_DB=$(RELEASE_DB) $(MAKE) -k views-timing-scandef $(OWN_CHECKS) $(RELEASE_CHECKS) 2>&1 \
-	  | tee build/own_checks.log; \
+	$(MAKE) own-checks 2>&1 | tee build/own_checks.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(MAKE) -k check-views reports $(RELEASE_CHECKS) 2>&1 | tee build/views.log; \
+	$(MAKE) release-views 2>&1 | tee build/views.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	wait; \
 	$(call signoff_wave,$(SIGNOFF_WAVE_2)); \
@@ -114,6 +114,15 @@ signoff: flow-final eco-final regport-final dft-final canceller-final
 	done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed (build/own_checks.log, build/views.log, build/signoff/*.log)"; fi; \
 	exit $$status
+
+# The project's own checks, and the views with their checks and the
+# reports, on the released database
+.PHONY: own-checks release-views
+own-checks:
+	CHECK_DB=$(RELEASE_DB) FINAL_DB=$(RELEASE_DB) $(MAKE) -k views-timing-scandef $(OWN_CHECKS) $(RELEASE_CHECKS)
+
+release-views:
+	$(MAKE) -k check-views reports $(RELEASE_CHECKS)
 
 # Everything that CI runs on a landing
 ci: model-test regport-rtl canceller-rtl check-power-changes check-power-changes-bad

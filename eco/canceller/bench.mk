@@ -3,9 +3,10 @@
 CANCELLER_BENCH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 CANCELLER_BENCH_WORK ?= $(CANCELLER_BENCH_ROOT)/build/canceller/bench
 CANCELLER_BENCH := $(CANCELLER_BENCH_ROOT)/scripts/run_bench.sh
-CANCELLER_LANE_TESTS := +test=ec_reenable +test=ec_converge_fixed +test=ec_disabled_adapt
+CANCELLER_LANE_TESTS := +test=ec_reenable "+test=ec_reenable +reenable_fast +reenable_fast_first=-6 +core_period_ns=20" \
+  "+test=ec_reenable +reenable_fast +reenable_fast_first=-6 +core_period_ns=15" +test=ec_converge_fixed +test=ec_disabled_adapt
 
-.PHONY: canceller-bench-lanes canceller-bench-frozen canceller-bench-netlist
+.PHONY: canceller-bench-lanes canceller-bench-frozen canceller-bench-netlist canceller-mutants canceller-mutants-bad
 
 # Patched RTL with one and with two canceller lanes
 # The sign-off command runs the bench on the design's single lane, so the
@@ -57,3 +58,17 @@ canceller-bench-netlist: $(CANCELLER_BUILD)/final/final.odb canceller-rtl
 	  BENCH_DESIGN=eco/canceller/design.json BENCH_NETLIST=$(CANCELLER_BUILD)/final/final.v \
 	    $(CANCELLER_BENCH) $(CANCELLER_BENCH_WORK)/netlist $$test || status=1; \
 	done; exit $$status
+
+# Hand-placed mutants of the fix, on the patched copy
+canceller-mutants: canceller-rtl
+	python3 $(CANCELLER_BENCH_ROOT)/eco/canceller/mutants.py --design eco/canceller/design.json \
+	  --work $(CANCELLER_BENCH_WORK)/mutants
+
+# The 1.3 RTL as the unmutated copy: the check must fail there
+canceller-mutants-bad: canceller-rtl regport-rtl
+	mkdir -p $(CANCELLER_BENCH_WORK)/mutants_bad
+	sed 's#build/canceller/rtl/#build/regport/rtl/#' eco/canceller/design.json > $(CANCELLER_BENCH_WORK)/mutants_bad/design.json
+	! python3 $(CANCELLER_BENCH_ROOT)/eco/canceller/mutants.py --design build/canceller/bench/mutants_bad/design.json \
+	  --frozen-check --work $(CANCELLER_BENCH_WORK)/mutants_bad > $(CANCELLER_BENCH_WORK)/mutants_bad.log 2>&1
+	grep -q "^FAIL: unmutated copy" $(CANCELLER_BENCH_WORK)/mutants_bad.log
+	@echo "canceller-mutants-bad: PASS (the release 1.3 RTL fails the runs that the mutants are held to)"

@@ -61,13 +61,12 @@
       "+test=reset_reg +core_period_ns=15 +aligned_clocks +sweep_shift_ns=0.001",
       "+test=ec_converge_fixed",
       "+test=ec_converge_irregular",
-      "+test=ec_disabled_adapt",
+      "+test=ec_disabled_adapt +reenable",
       "+test=lut_reads",
       "+test=collisions",
       "+test=capture",
       "+test=bypass_adapt",
-      "+test=extremes",
-      "+test=ec_reenable"
+      "+test=extremes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -47,8 +47,13 @@ if {[file exists $::env(CANCELLER_NEIGHBOURS)]} {
 }
 
 # Find a cell of the start design by name
+# The database keeps the brackets of bus names escaped.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc start_inst {name} {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [db_name $name]]
   if {$inst eq "NULL"} {
     utl::error FLW 142 "The change names $name, which the start design lacks"
   }
@@ -120,7 +125,7 @@ proc start_net {source} {
     set iterm [[start_inst [dict get $source register]] findITerm [dict get $source pin]]
     set net [$iterm getNet]
   } else {
-    set net [$::block findNet [dict get $source net]]
+    set net [$::block findNet [db_name [dict get $source net]]]
   }
   if {$net eq "NULL"} {
     utl::error FLW 144 "The change reads $source, which has no net in the start design"
@@ -129,8 +134,9 @@ proc start_net {source} {
 }
 
 # Find the registers that each new gate serves
-# A gate goes beside the registers that its output reaches and the drivers
-# of the signals that it reads.
+# A gate goes beside the registers that its output reaches, so that the wire
+# from the signals that it reads stays with their existing drivers. A gate
+# that reaches no register goes beside those drivers.
 set sinks_of [dict create]
 foreach item $rewired {
   set source [dict get $item source]
@@ -164,11 +170,13 @@ proc target_of {name} {
       lappend anchors [centre [start_inst $register]]
     }
   }
-  dict for {pin source} [dict get $new_cells $name inputs] {
-    if {![dict exists $source cell]} {
-      set driver [[start_net $source] getFirstOutput]
-      if {$driver ne "NULL"} {
-        lappend anchors [centre [$driver getInst]]
+  if {![llength $anchors]} {
+    dict for {pin source} [dict get $new_cells $name inputs] {
+      if {![dict exists $source cell]} {
+        set driver [[start_net $source] getFirstOutput]
+        if {$driver ne "NULL"} {
+          lappend anchors [centre [$driver getInst]]
+        }
       }
     }
   }
@@ -260,6 +268,23 @@ foreach item $rewired {
   }
   note "Rewired [$inst getName]/[dict get $item pin], which read [$old getName]"
 }
+
+# Take the wire off every old input net that lost its last load
+# The gate that drives such a net stays in place without a load, since the
+# ECO removes no cell, and the net needs no route.
+set unloaded {}
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]] && [$net getFirstOutput] ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend unloaded $name
+    set driver [$net getFirstOutput]
+    note "Net $name lost its last load: wire removed, [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) stays without a load"
+  }
+}
+set touched [lmap name $touched {expr {$name in $unloaded ? [continue] : $name}}]
 
 # Tie the supply pins of the new cells and fill
 global_connect
