@@ -80,28 +80,28 @@ proc signal_root {net} {
   }
 }
 
+# Nets of each signal's buffer tree, by the pin that drives the signal
+set fanout_limit 8
+set copies [dict create]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  dict lappend copies [signal_root $net] $net
+}
+
 # Net of a signal's buffer tree with a free fanout slot nearest to a point
 # A new gate reads an existing signal from the copy of it that runs closest,
 # so that no net goes over the kit's fanout limit.
-set fanout_limit 8
 proc nearest_copy {net x y} {
-  global block fanout_limit
+  global copies fanout_limit
   set root [signal_root $net]
   set best NULL
   set best_distance -1
-  foreach candidate [$block getNets] {
-    set driver [$candidate getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
+  foreach candidate [dict get $copies $root] {
     set sinks [expr {[llength [$candidate getITerms]] - 1}]
     if {$sinks + 1 > $fanout_limit} {
-      continue
-    }
-    if {$candidate ne $net && ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    if {[signal_root $candidate] ne $root} {
       continue
     }
     foreach iterm [$candidate getITerms] {
@@ -117,6 +117,53 @@ proc nearest_copy {net x y} {
     utl::error FLW 143 "No copy of [$net getName] from $root has a free fanout slot"
   }
   return $best
+}
+
+# Signal for a new gate, through a new buffer beside its driver when far
+# The flags lie some 500 um from the canceller's enable logic, and a flop or
+# small buffer that drives that wire directly goes over the slew limit. A
+# copy of the signal with a pin near the gate serves as it is.
+set remote_limit [expr {250 * $dbu}]
+set remote_buffers [dict create]
+set buffer_count 0
+proc gate_source {net x y} {
+  global remote_limit remote_buffers buffer_count db block fanout_limit target_x target_y touched added_cells
+  set copy [nearest_copy $net $x $y]
+  set distance -1
+  foreach iterm [$copy getITerms] {
+    lassign [centre [$iterm getInst]] px py
+    if {$distance < 0 || abs($px - $x) + abs($py - $y) < $distance} {
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+    }
+  }
+  if {$distance <= $remote_limit} {
+    return $copy
+  }
+  lassign [centre [[$copy getFirstOutput] getInst]] driver_x driver_y
+  set root [signal_root $net]
+  if {[dict exists $remote_buffers $root]} {
+    set output [dict get $remote_buffers $root]
+    if {[llength [$output getITerms]] - 1 < $fanout_limit} {
+      return $output
+    }
+  }
+  set path [file dirname [$net getName]]
+  set name "$path/canceller_eco_buffer[incr buffer_count]"
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm X] connect $output
+  set input [nearest_copy $net $driver_x $driver_y]
+  [$buffer findITerm A] connect $input
+  lappend touched [$input getName] [$output getName]
+  lappend added_cells "$name (sg13g2_buf_8)"
+  set gate_target [list $target_x $target_y]
+  lassign [centre [[$input getFirstOutput] getInst]] target_x target_y
+  region_wires
+  place_over_fill $buffer
+  lassign $gate_target target_x target_y
+  note "Buffer $name drives [$net getName] from [$input getName] to gates farther than [um $remote_limit] um"
+  dict set remote_buffers $root $output
+  return $output
 }
 
 # Net of the start design that a source of the change names
@@ -241,7 +288,7 @@ dict for {name inst} $new_insts {
       connect_pin $inst $pin [dict get $output_nets [dict get $source cell]]
     } else {
       lassign [centre $inst] x y
-      connect_pin $inst $pin [nearest_copy [start_net $source] $x $y]
+      connect_pin $inst $pin [gate_source [start_net $source] $x $y]
     }
   }
   set box [$inst getBBox]
@@ -264,7 +311,7 @@ foreach item $rewired {
     connect_pin $inst [dict get $item pin] [dict get $output_nets [dict get $source cell]]
   } else {
     lassign [centre $inst] x y
-    connect_pin $inst [dict get $item pin] [nearest_copy [start_net $source] $x $y]
+    connect_pin $inst [dict get $item pin] [gate_source [start_net $source] $x $y]
   }
   note "Rewired [$inst getName]/[dict get $item pin], which read [$old getName]"
 }
