@@ -57,7 +57,7 @@ $(CANCELLER_BUILD)/change.json: $(CANCELLER_BUILD)/synth.v $(REGPORT_BUILD)/synt
 CANCELLER_ENV := PROJECT_ROOT=$(CANCELLER_ROOT) BUILD_DIR=$(CANCELLER_BUILD) START_DIR=$(CANCELLER_START) \
   FLOW_THREADS=$(FLOW_THREADS) QT_QPA_PLATFORM=offscreen
 CANCELLER_RUN := $(CANCELLER_ENV) $(FLOW_SCRIPTS)/run_stage.sh
-CANCELLER_INPUTS := $(addprefix $(ECO_SCRIPTS)/,canceller_edit.tcl place_over_fill.tcl dft_report.tcl regport_route.tcl \
+CANCELLER_INPUTS := $(addprefix $(ECO_SCRIPTS)/,canceller_edit.tcl canceller_route.tcl place_over_fill.tcl dft_report.tcl regport_route.tcl \
   regport_splice.tcl regport_report.tcl trunk_nets.tcl) $(FLOW_SCRIPTS)/extract.tcl \
   $(FLOW_SCRIPTS)/layout_image.tcl $(COMMON_TCL) $(FLOW_SDC) $(CANCELLER_ROOT)/flow/sdc/capture.sdc
 
@@ -72,8 +72,9 @@ $(CANCELLER_BUILD)/gds.inputs: FORCE
 
 # Apply the change to a copy of the release 1.3 database
 # The edit writes the files that the register port ECO's route, splice and
-# report stages read, so those stages serve here unchanged: only the touched
-# nets are routed, with every other net held as special wiring. On a marker
+# report stages read, so those stages serve here, the route on Metal2 and
+# Metal3 only: only the touched nets are routed, with every other net held
+# as special wiring. On a marker
 # of the route or of the rule check on the spliced database, the edit runs
 # again and also routes the held nets that the markers name.
 $(CANCELLER_BUILD)/final/final.odb: $(CANCELLER_BUILD)/eco.inputs $(CANCELLER_BUILD)/change.json $(DFT_BUILD)/final/final.odb
@@ -84,7 +85,7 @@ $(CANCELLER_BUILD)/final/final.odb: $(CANCELLER_BUILD)/eco.inputs $(CANCELLER_BU
 	  CANCELLER_CHANGE=$(CANCELLER_BUILD)/change.json SCAN_CHAIN_START=$(DFT_BUILD)/scan_chains.txt \
 	    CANCELLER_NEIGHBOURS=$(CANCELLER_BUILD)/canceller_neighbours.txt \
 	    $(CANCELLER_RUN) canceller_edit_$$attempt $(ECO_SCRIPTS)/canceller_edit.tcl || exit 1; \
-	  if $(CANCELLER_RUN) canceller_route_$$attempt $(ECO_SCRIPTS)/regport_route.tcl; then \
+	  if $(CANCELLER_RUN) canceller_route_$$attempt $(ECO_SCRIPTS)/canceller_route.tcl; then \
 	    $(CANCELLER_RUN) canceller_splice_$$attempt $(ECO_SCRIPTS)/regport_splice.tcl || exit 1; \
 	    EXTRACT_DB=$@ EXTRACT_SPEF=$(CANCELLER_BUILD)/final/final.spef openroad -no_init -no_splash -exit \
 	      -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/extract.tcl > $(CANCELLER_BUILD)/logs/canceller_extract.log 2>&1 \

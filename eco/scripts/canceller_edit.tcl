@@ -358,10 +358,14 @@ foreach name $touched {
   }
 }
 
-# Route the neighbours again too
+# Route the neighbours again too, but never a clock net
 foreach name $neighbours {
   if {[$block findNet $name] eq "NULL"} {
     utl::error FLW 151 "Neighbour net $name is missing"
+  }
+  if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+    note "Clock net $name stays as released"
+    continue
   }
   if {$name ni $touched} {
     note "Neighbour net $name is routed again"
