@@ -16,6 +16,23 @@ mljet_dpd,setup_slack_ns,0.130123
 mljet_dpd,synth_cells,42914
 mljet_dpd,timed_endpoints,26392
 mljet_dpd,wire_length_um,2.37026e+06
+mljet_dpd-canceller_eco,bench_ch_interval_cycles,15
+mljet_dpd-canceller_eco,bench_ec_latency_cycles,1
+mljet_dpd-canceller_eco,bench_pd_interval_cycles,3
+mljet_dpd-canceller_eco,bench_pd_latency_cycles,11
+mljet_dpd-canceller_eco,cell_area_um2,774905
+mljet_dpd-canceller_eco,core_area_um2,2.85333e+06
+mljet_dpd-canceller_eco,die_area_um2,2.92737e+06
+mljet_dpd-canceller_eco,excepted_endpoints,9730
+mljet_dpd-canceller_eco,exceptions,26
+mljet_dpd-canceller_eco,hold_slack_ns,0.031456
+mljet_dpd-canceller_eco,max_delays_ns,47.29
+mljet_dpd-canceller_eco,period_ns,7.29
+mljet_dpd-canceller_eco,power_mw,49.2651
+mljet_dpd-canceller_eco,setup_slack_ns,0.120756
+mljet_dpd-canceller_eco,synth_cells,42988
+mljet_dpd-canceller_eco,timed_endpoints,39605
+mljet_dpd-canceller_eco,wire_length_um,2.37358e+06
 mljet_dpd-dft_eco,bench_ch_interval_cycles,15
 mljet_dpd-dft_eco,bench_ec_latency_cycles,1
 mljet_dpd-dft_eco,bench_pd_interval_cycles,3
