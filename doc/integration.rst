@@ -8,30 +8,31 @@ next to it. The block runs from ``clk_core`` (7.29 ns) and, for its register
 port, from ``clk_reg`` (20 ns). It takes VDD and VSS at 1.2 V on TopMetal1
 straps, and you can route over it on TopMetal2 and on reserved Metal5 tracks.
 
-This guide describes release 1.3. The block and its hand-off views come from
-the test-mode ECO's final database in ``build/dft/final``, which
-``make dft-final`` makes from the release 1.2 database. That one comes from
-the release 1.1 database by ``make regport-final``, 1.1 from the release 1.0
-database by ``make eco-final``, and 1.0 from ``make flow-final``. Release 1.1
-rerouted nine clock trunk nets, release 1.2 added two flops and three gates
-inside the register port, and release 1.3 re-stitches the ends of three scan
-chains and adds one buffer in front of the core reset synchronizer, so pins
-and supply straps are those of release 1.0. Flow run 23 built all four
-databases from an empty build folder in one ``make signoff``, and the figures
-below are its own, on the 1.3 database, from the project's own checks and the
+This guide describes release 1.5. The block and its hand-off views come from
+the canceller ECO's final database in ``build/canceller/final``, which
+``make canceller-final`` makes from the release 1.3 database. That one comes
+from the release 1.2 database by ``make dft-final``, 1.2 from the release 1.1
+database by ``make regport-final``, 1.1 from the release 1.0 database by
+``make eco-final``, and 1.0 from ``make flow-final``. Release 1.1 rerouted
+nine clock trunk nets, release 1.2 added two flops and three gates inside the
+register port, release 1.3 re-stitches the ends of three scan chains and adds
+one buffer in front of the core reset synchronizer, and release 1.5 adds
+fourteen gates and two buffers inside the canceller, so pins, supply straps,
+the clock tree and the scan chains are those of the earlier releases. The
+figures below come from flow run 23, the ``make signoff`` from an empty build
+folder that built the 1.3 database, from the project's own checks and the
 sign-off run of the 1.3 configuration (``signoff/mljet_dpd_dft_eco.toml``),
-whose verdict is the last line of ``build/signoff/mljet_dpd_dft_eco.log``,
-unless a figure names another run. Flow run 24, a later ``make signoff``
-from an empty build folder, rebuilt the four databases byte for byte, and its
-sign-off runs, own checks and view checks gave the same figures. The
-project's manufacturability audit
-passes on the release 1.3 database with 0 in every count. This guide does not state whether the block is released, because the
-README does.
+unless a figure names another run. On the 1.5 database of run 26 the
+project's own checks gave the same clock insertion, skew, reset slack and
+utilization figures as on 1.3, the sign-off run of the 1.5 configuration
+(``signoff/mljet_dpd_canceller_eco.toml``) gave the same setup and hold
+slack, and the manufacturability audit passes with 0 in every count. This
+guide does not state whether the block is released, because the README does.
 
 Outline
 -------
 
-In release 1.3 the die is the bounding box of the L, 1950.72 x 1500.66 µm,
+The die is the bounding box of the L, 1950.72 x 1500.66 µm,
 with its origin at the lower-left corner. The notch is 975.36 x 748.44 µm and
 reaches from (975.36, 752.22) to the upper-right corner of the die. The
 abstract has no shape in the notch, so you may place and route there freely.
@@ -78,7 +79,7 @@ Ports                           Edge          Layer    Position (µm)
 ``clk_core``, ``rst_core_n``    south         Metal4   x = 819.36 and 824.16
 ==============================  ============  =======  ======================
 
-In release 1.3 the pins of every bus follow their index along the edge. Each
+The pins of every bus follow their index along the edge. Each
 data interface starts with its ``valid`` pin, followed by the ``i`` bits and
 then the ``q`` bits, each from bit 0 upward, counted from the lower end of a
 vertical edge and from the west end of a horizontal edge. On the south edge
@@ -166,7 +167,7 @@ The DAC bus leaves 33 flops (sg13g2_sdfrbpq_1) through one sg13g2_buf_4 each,
 and the observation bus enters the block on the notch's south edge. Converter
 pin order gives the timing of the DAC bus of flow run 19 (which
 ``make check-converter-pins`` found unchanged on the 1.3 database of flow
-run 23) from the ``clk_core``
+run 23 and on the 1.5 database of run 26) from the ``clk_core``
 pin, with the 0.95 and 1.05 derates of the constraints and the driving cell on
 the clock input:
 
@@ -195,7 +196,7 @@ held to transitions of 0.22 ns, and the worst clock pin saw 47.6 ps at the
 typical corner in the sign-off run on flow run 23.
 
 The project's own clock check (``make check-clocks`` on the 1.3 database of
-flow run 23) measures the latest arrival of each clock at its register and
+flow run 23, with the same figures on the 1.5 database of run 26) measures the latest arrival of each clock at its register and
 SRAM clock pins, and the skew as the spread of those late arrivals:
 
 =======  ====================  ===============  ====================  ===============
@@ -453,8 +454,8 @@ next edge: it settles with 25.25 ns to spare at the slow corner.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views`` from the released 1.3
-database in ``build/dft/final``, and so does ``make signoff``. To write the
+``make views`` writes the views into ``build/views`` from the released 1.5
+database in ``build/canceller/final``, and so does ``make signoff``. To write the
 views of another database, give ``VIEWS_SOURCE`` its folder, which must hold
 ``final.odb``, ``final.def``, ``final.gds`` and the extracted parasitics
 ``final.spef``, ``final_slow.spef`` and ``final_fast.spef``, so you can write
@@ -608,4 +609,6 @@ rerouted nets. Use only the models of the release that you integrate. The
 run 23 ``make check-views`` held them to the 1.3 block within 5 ps, with no
 figure optimistic for hold by more than 2 ps, in the functional mode at
 three corners and in the shift and capture modes at the slow and fast
-corners (largest difference 3.5 ps, most optimistic for hold 0.3 ps).
+corners (largest difference 3.5 ps, most optimistic for hold 0.3 ps). The
+1.5 models are written from the 1.5 database, and ``make check-views`` held
+them to the 1.5 block in run 26 within 5 ps in every mode and corner (largest difference 3.5 ps, most optimistic for hold 0.2 ps).

@@ -111,10 +111,13 @@ $(CANCELLER_BUILD)/final/final.gds: $(CANCELLER_BUILD)/gds.inputs $(CANCELLER_BU
 
 canceller-final: $(CANCELLER_BUILD)/final/final.gds
 
-# The changed region before and after
+# The changed region before and after, and the top of it, where the queue
+# entries' gates lie
 canceller-images: $(CANCELLER_BUILD)/final/final.odb
 	$(foreach stage,before after,QT_QPA_PLATFORM=offscreen IMAGE_NETS=$(CANCELLER_BUILD)/regport_nets.txt \
 	  IMAGE_DB=$(if $(filter before,$(stage)),$(CANCELLER_START),$(CANCELLER_BUILD)/final)/final.odb \
 	  IMAGE_FRAME=$(CANCELLER_BUILD)/reports/canceller_frame.txt \
 	  IMAGE_FILE=$(CANCELLER_BUILD)/reports/canceller_$(stage).png \
 	  openroad -no_init -no_splash -exit -threads 1 $(ECO_SCRIPTS)/regport_image.tcl &&) true
+	$(foreach stage,before after,magick $(CANCELLER_BUILD)/reports/canceller_$(stage).png -crop 900x600+0+0 +repage \
+	  $(CANCELLER_BUILD)/reports/canceller_queue_$(stage).png &&) true

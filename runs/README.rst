@@ -306,6 +306,22 @@ the fix.
      - 774,758 (1.3)
      - `Power-recovery ECO on the release 1.3 database <r17_power_eco.rst>`_
 
+   * - 26
+     - 1.0 to 1.3 rebuilt at commit d99f60f; 1.5 canceller enable ECO
+       (development, final at commit 054e6a8)
+     - ``make dft-final`` from an empty build folder (55 minutes), the 1.5
+       ECO in four versions (placement beside the flags, buffers for far
+       gates, a Metal2 and Metal3 route, the trunk keep-out), the sign-off
+       command on the 1.5 configuration (SIGNOFF PASS, 30 checks), own
+       checks and views on 1.5
+     - 0.121 at sign-off's slow corner (-0.665 with the first edit)
+     - 0.000
+     - 0.031
+     - 0
+     - 0 router markers, 0 DRC markers, audit 0 (8 with the first route)
+     - 774,905
+     - `Canceller enable ECO on the release 1.3 database <r18_canceller_eco.rst>`_
+
 Runtimes of run 24 on eight threads, in one ``make signoff`` of 165
 minutes: the flow to the 1.0 GDS 58 minutes, the trunk ECO 2, the register
 port ECO 7 and the test-mode ECO 17 (again six edit and route attempts), then

@@ -11,46 +11,48 @@ the LMS loops of both.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the released database of flow run 24, the clean rebuild that
-`make signoff` made at commit c152f12 from an empty build folder: the
-release 1.0 database, rebuilt by the flow, the trunk ECO of release 1.1 on a
-copy of it, the register port ECO of release 1.2 on a copy of that, and the
-test-mode ECO of release 1.3 on a copy of 1.2 (runs records, Trunk ECO on the
-release 1.0 database, Register port ECO on the release 1.1 database and
-Test-mode ECO on the release 1.2 database).
+The picture is the 1.5 database of run 26: the release 1.0 database rebuilt
+by the flow from an empty build folder, the trunk ECO of release 1.1 on a copy
+of it, the register port ECO of release 1.2 on a copy of that, the test-mode
+ECO of release 1.3 on a copy of 1.2, and the canceller enable ECO of release
+1.5 on a copy of 1.3 (runs records, Trunk ECO on the release 1.0 database,
+Register port ECO on the release 1.1 database, Test-mode ECO on the release
+1.2 database and Canceller enable ECO on the release 1.3 database).
 
-Release 1.3 is signed off in the functional, scan shift and scan capture
-modes: in run 24, one uninterrupted `make signoff` from an empty build
-folder, the sign-off command passed on all four configurations (releases
-1.0, 1.1, 1.2 and 1.3), the project's own checks passed on the 1.3 database,
-the manufacturability audit at zero in every count among them, and the make
-target exited 0. The release run on run 24's 1.3 database passed as well.
+Release 1.5 is the released design: the 1.3 design with a functional ECO
+that makes a set of `ec_enable` act only from estimates shifted after it.
+In run 26 the sign-off command passed on the 1.5 database in the
+functional, scan shift and scan capture modes at every corner, and the
+project's own checks passed on it, the manufacturability audit at zero in
+every count among them. Run 27, one uninterrupted `make signoff` from an empty build folder at
+commit aa97803 that builds and signs every configuration, had not finished
+when these figures were written, so release 1.5 is not yet signed off by
+such a run.
 
 ## Targets and results
 
-Every figure below comes from flow run 24: `make signoff` at commit
-c152f12 in a fresh clone with an empty build folder and an empty `HOME`,
-on eight threads, in one uninterrupted run of 165 minutes that exited 0. It
-ran the flow from RTL to GDS, the trunk ECO, the register port ECO, the
-test-mode ECO, the project's own checks and the hand-off views with their
-checks on the 1.3 database, and the sign-off command on the four
-configurations in two waves. The verdicts were SIGNOFF PASS on the 1.3
-configuration (31 checks pass; rebuilt, levels and faults have nothing to
-judge), on 1.2 (31), on 1.1 (31) and on 1.0 (30, frozen has nothing to
-judge there). Its four DEFs and its layout picture are byte for byte those
-of run 23 (commit bd4d017), and every figure of the sign-off command's four
-reports equals run 23's but the bench's simulation time. The figures are
-those of the 1.3 database unless a row says otherwise.
+Every figure below comes from run 26 unless a row says otherwise. Run 26
+rebuilt the 1.0 to 1.3 databases with `make dft-final` from an empty build
+folder (at commit d99f60f, whose flow and ECO scripts are those of the
+release commit, on eight threads, in 55 minutes), built the 1.5 database with
+`make canceller-final` at commit 054e6a8, and ran the sign-off command on the
+1.5 configuration (`signoff run signoff/mljet_dpd_canceller_eco.toml -j 8
+--record`), `make own-checks` and `make release-views` on it. The sign-off
+command gave SIGNOFF PASS: 30 checks pass, and rebuilt, levels, faults and
+record have nothing to judge (record wrote the configuration's first figures
+into runs/signoff.csv).
 
-| Target | Limit | Measured in run 24 | Where |
+| Target | Limit | Measured in run 26 | Where |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on signoff/mljet_dpd_dft_eco.toml, signoff/mljet_dpd_regport_eco.toml, signoff/mljet_dpd_trunk_eco.toml and signoff/mljet_dpd.toml | `make signoff` |
-| Test-mode ECO, frozen and goals | at most the 1 named buffer added, none removed, resized or moved, at most the 20 nets routed (11 touched, 9 neighbours); pins, outline, placement, clock tree and the layers above Metal5 unchanged | 1 cell added (`u_core_reset/capture_hold`), 0 removed, resized or moved, 20 nets rerouted; 0 changes in pins, outline, placement, clock tree and the layers above Metal5 | `signoff` frozen, goals (1.3 configuration) |
-| Clock period, `clk_core` | 7.29 ns | setup WNS +0.121 ns at slow, +1.777 ns at typical, +2.375 ns at fast (1.0 database: +0.130 ns at slow) | `signoff` slack |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on signoff/mljet_dpd_canceller_eco.toml; the 1.0 to 1.3 configurations passed in run 24 | `signoff` |
+| Canceller ECO, frozen and goals | at most 16 cells added, none removed, resized or moved, at most 37 nets rerouted; pins, outline, placement, clock tree and the layers above Metal5 unchanged | 16 cells added (14 gates, 2 buffers), 0 removed, resized or moved, 36 nets rerouted; 0 changes in pins, outline, placement, clock tree and the layers above Metal5 | `signoff` frozen, goals |
+| Cancelling after `ec_enable` is set again | `U U C C C` on the five samples after the set, one and two lanes | 0 of 42 trials failed (`ec_reenable`), and the back-to-back trials at 20 ns and 15 ns pass, with one and two lanes; the 1.3 RTL fails `ec_reenable` with both | `signoff` bench, `make canceller-bench-lanes`, `make canceller-bench-frozen` |
+| Clock period, `clk_core` | 7.29 ns | setup WNS +0.121 ns at slow, +1.777 ns at typical, +2.375 ns at fast, as on 1.3 | `signoff` slack |
 | Hold | 0 ns slack | +0.031 ns at fast, +0.088 ns at typical, +0.155 ns at slow | `signoff` slack |
 | Scan shift mode | 40 ns | setup +27.062 ns at slow, hold +0.031 ns at fast | `signoff` slack |
-| Scan capture mode | 40 ns | setup +25.814 ns at slow, +27.404 ns at typical, +28.296 ns at fast; hold +0.031 ns at fast, +0.088 ns at typical, +0.155 ns at slow (the 1.2 database missed hold by 0.4 ps at fast) | `signoff` slack |
-| `scan_en` settling in a dead cycle | 0 ns slack against the next edge | +25.25 ns at slow | `make dft-final` (report stage) |
+| Scan capture mode | 40 ns | setup +25.814 ns at slow, +27.404 ns at typical, +28.296 ns at fast; hold +0.031 ns at fast, +0.088 ns at typical, +0.155 ns at slow | `signoff` slack |
+| Paths through the ECO's cells | 0 ns slack | setup +1.279 ns at slow, hold +0.187 ns at fast | `make canceller-final` (check stage) |
+| `scan_en` settling in a dead cycle | 0 ns slack against the next edge | +25.25 ns at slow (run 24, 1.3 database) | `make dft-final` (report stage) |
 | Register port reset sweeps | pass at aligned clocks, 1 ps apart, and with synchronizer delays at the functional and aligned clocks | all five sweeps pass on the patched RTL and on the 1.2 netlist; the frozen RTL still fails the two aligned ones | `make regport-sweeps-rtl`, `make regport-sweeps-netlist` |
 | Slew, capacitance, fanout | Liberty, and the SDC's 0.75 ns on data and 0.22 ns on clocks | no miss | `signoff` electrical |
 | Routing rules, opens and shorts, antennas | 0 | 0 router markers, 0 antenna violations | `signoff` routing, antenna |
@@ -58,65 +60,107 @@ those of the 1.3 database unless a row says otherwise.
 | LVS against the database | match | match (SRAMs as black boxes) | `signoff` lvs |
 | Static IR drop per rail | 2% | 0.56% (6.75 mV) at 49.3 mW of workload power | `signoff` ir, power |
 | Die area | at most 2,927,400 µm² | 2,927,367 µm² (1950.72 x 1500.66 µm) | `signoff` goals |
-| Cells | 60,000 (twice the estimate) | 42,977 after synthesis of the patched RTL (42,914 of the frozen), 50,810 placed without fill | `signoff` size |
-| Clock insertion delay, `clk_core` | 2.7 ns | 2.337 ns at slow, 1.480 ns at typical, 1.013 ns at fast, as in 1.1 and 1.2 | `make check-clocks` |
-| Clock skew, `clk_core` | 0.6 ns | 0.311 ns at slow, 0.203 ns at typical, 0.164 ns at fast, as in 1.1 and 1.2 | `make check-clocks` |
+| Cells | 60,000 (twice the estimate) | 42,988 after synthesis of the patched RTL (42,914 of the frozen), cell area 774,905 µm² | `signoff` size |
+| Clock insertion delay, `clk_core` | 2.7 ns | 2.337 ns at slow, 1.480 ns at typical, 1.013 ns at fast, as in 1.1 to 1.3 | `make check-clocks` |
+| Clock skew, `clk_core` | 0.6 ns | 0.311 ns at slow, 0.203 ns at typical, 0.164 ns at fast, as in 1.1 to 1.3 | `make check-clocks` |
 | Utilization of the L-shaped core | 51% at the start | 50.9% at floorplan, 53.5% placed, 55.1% final | `make check-utilization` |
 | Manufacturability audit | 0 in each count | 0 in each count: trunks off Metal4 and Metal5, trunks below double spacing, padded neighbours, shapes on or beside reserved tracks, TopMetal2 | `make check-audit` |
-| Scan shift through all eight chains | every chain | one chain of 736 flops, one of 734, five of 733 and one of 85 shift through in the new order; the chain report and the SCANDEF match the netlist | `make check-scan` |
+| Scan shift through all eight chains | every chain | one chain of 736 flops, one of 734, five of 733 and one of 85 shift through; the chain report and the SCANDEF match the netlist | `make check-scan` |
 | Outputs known after reset | no X on the control outputs and `scan_out` | none unknown; the check fails on the 1.2 netlist (1160 samples of an unknown `scan_out`) | `make check-four-state` |
 | Reset trees, recovery and removal | 0 ns slack | recovery +2.966 ns, removal +0.727 ns at slow; removal +0.240 ns at fast | `make check-resets` |
 | Predistorter and channel sample intervals | 3 and 15 cycles | 3 and 15 | bench workload |
 | Predistorter and canceller latencies | 15 and 22 cycles | 11 and 1 | bench workload |
 | Coverage | 90% of lines and branches | 99.8% and 99.4% (patched RTL) | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control (run 24, each of the four configurations; the sample differs between runs), and 6 of 6 hand-placed mutants of the register port fix | `signoff` mutants, `make regport-mutants` |
-| Hand-off views | built and read back | LEF, GDS, Liberty of the functional mode at three corners and of the shift and capture modes at slow and fast, netlists, SPEF, SDC of the three modes and the SCANDEF, from the 1.3 database; every timing figure of the models within 5 ps of the block in its mode (largest 3.5 ps) and none optimistic for hold by more than 2 ps (most 0.3 ps); each check rejects its planted faults | `make check-views`, `make check-scan` |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control (the sample differs between runs); 2 of the 4 hand-placed mutants of the canceller fix caught and 2 equivalent at the ports, and 6 of 6 of the register port fix | `signoff` mutants, `make canceller-mutants`, `make regport-mutants` |
+| Hand-off views | built and read back | LEF, GDS, Liberty of the functional mode at three corners and of the shift and capture modes at slow and fast, netlists, SPEF, SDC of the three modes and the SCANDEF, from the 1.5 database; every timing figure of the models within 5 ps of the block in its mode (largest 3.5 ps) and none optimistic for hold by more than 2 ps (most 0.2 ps); each check rejects its planted faults | `make check-views`, `make check-scan` |
 
-## Release 1.4 (in development, not signed off)
+## Release 1.5
+
+Release 1.5 is the release 1.3 design with a functional ECO of the echo
+canceller. The RTL of 1.2, the frozen constraints and the flow scripts stay
+as they are, so `make flow-final` to `make dft-final` rebuild the 1.0 to 1.3
+databases, and `make canceller-final` (eco/canceller_eco.mk) builds the 1.5
+database in `build/canceller` on a copy of the 1.3 database. The power
+recovery planned as release 1.4 is on hold (below), so 1.5 follows 1.3. The
+1.5 database is the one released, and the views, the scan chain
+description, the converter pin table and the project's own checks read it.
+
+What changed from 1.3, and why:
+
+- Each queued estimate carries a flag taken from `ec_enable` at its line
+  shift, and a sample was cancelled when that flag and the present
+  `ec_enable` were both set. An estimate shifted before a clear kept its flag
+  across the clear, so when `ec_enable` was set again before that estimate's
+  sample arrived, the sample was cancelled (and updated the taps with
+  `ec_adapt` set), and the next one, shifted while `ec_enable` was clear,
+  was not. The specification (Echo canceller) lets a set act only from the
+  first estimate whose line shift follows the write. The flags of the
+  estimate being formed, of the four tail stages and of both queue entries
+  now clear while `ec_enable` is low, so a flag means that `ec_enable` was
+  set at the line shift and has stayed set since. The cancel and update
+  decisions are otherwise unchanged.
+- The RTL change and two new bench runs are one patch,
+  eco/canceller/canceller.patch, which make applies on top of the register
+  port patch to a copy of the RTL and the held bench. `ec_reenable` clears
+  `ec_enable` with the queue full, sweeps the next sample over 0 to 40 cycles
+  after the clear's `reg_req` or leaves it out, sets `ec_enable` again and
+  expects `U U C C C` on the five samples after the set, with values and taps
+  against the model. `+reenable_fast` writes the clear and the set back to
+  back at `clk_core` of 20 ns and 15 ns, while an estimate forms. On the 1.3
+  RTL `ec_reenable` fails with one and two lanes (`C U C C C` and
+  `C C C C C`); on the patched RTL every run passes with both lane counts.
+- The patched copy is synthesized with the frozen settings and compared by
+  function with the synthesis of the 1.3 RTL: 14 gates and 7 rewired flag
+  inputs, no register. The edit places each gate over fill beside the flag
+  that it serves, reads `enable` and its inverse through two new
+  sg13g2_buf_8 beside the canceller's enable logic, some 500 µm away, and
+  takes the wire off the three old flag input nets that lost their last load
+  (their three drivers stay in place without a load). The route takes the 34
+  touched nets, four of them held neighbours, on Metal2 to Metal5 with a
+  keep-out around the clock trunks' double spacing (runs record, Canceller
+  enable ECO on the release 1.3 database).
+- A fifth configuration, signoff/mljet_dpd_canceller_eco.toml, signs off the
+  1.5 database with the patched RTL and bench as its design, the three modes
+  of 1.3, a `[frozen]` table from the 1.3 database (pins, outline,
+  placement, clock tree and the layers above Metal5) and goals of 16 added
+  cells and 37 rerouted nets. The sign-off command takes at most twelve bench
+  runs, so `ec_reenable` runs after `ec_disabled_adapt` in its bench, and the
+  two-lane runs, the fast trials, the 1.3 RTL's failure and four hand-placed
+  mutants of the fix run as own checks (`make canceller-bench-lanes`,
+  `make canceller-bench-frozen`, `make canceller-mutants`).
+- The interface document and the specification give nine outcomes that a
+  reader had to guess: tap writes counted in estimates, `STEP`, `LOOP_GAIN`
+  and `ALIGN` writes in running loops, the packing of capture and
+  bulk-delay words, `reg_ack` edges by address at the functional periods,
+  register writes to a bulk-delay word, arm and release in one write,
+  `pd_bypass` in a pass, the capture phase check with gaps, and the output
+  words in a core reset.
+
+## Release 1.4 (power recovery, on hold)
 
 Release 1.4 is a power-recovery ECO on a copy of the 1.3 database: sizing
 and buffering only, with registers, clock gates, clock buffers, clock nets,
-pins, outline, supply wiring, reserved tracks and TopMetal2 as released, so
-that the abstract and the clock figures of 1.3 stay. The RTL of 1.2, the
-frozen constraints and the flow scripts stay as they are, and
-`make power-final` (eco/power_eco.mk) builds it in `build/power`. Its
-configuration is signoff/mljet_dpd_power_eco.toml, with goals of at most
-46.8 mW of workload power (5% below 1.3's 49.28 mW) and no more cell area
-than 1.3's 774,758 µm², and a setup margin of +0.10 ns at the slow corner.
-`make signoff` now builds 1.0 to 1.4 and signs the five configurations, and
-the views, own checks and CI read the 1.4 database and configuration; a
-full `make signoff` with 1.4 has not run yet, so 1.4 is not released and the
-figures in the table above remain release 1.3's (run 24). In run 25 the
-route of the changed nets, with every other net held as special wiring as
-in the earlier ECOs, was still clearing its last 50 router markers in its
-second attempt when the run was stopped, so no routed 1.4 database exists
-yet (runs record, Power-recovery ECO on the release 1.3 database).
+pins, outline, supply wiring, reserved tracks and TopMetal2 as released. The
+work is on hold and not released. Its change list (eco/power/changes.txt),
+stage (`make power-final`, eco/power_eco.mk), attempts and configuration
+(signoff/mljet_dpd_power_eco.toml, with goals of at most 46.8 mW of
+workload power, no more cell area than 1.3's 774,758 µm², and +0.10 ns of
+setup margin at the slow corner) stay in the repository, but neither
+`make signoff` nor CI builds or signs it while it is on hold. No routed 1.4
+database has been signed: in run 25 the route of its 2,629 changed nets was
+still clearing its last 50 router markers when the run was stopped (runs
+record, Power-recovery ECO on the release 1.3 database).
 
 Where the power of 1.3 goes, from the sign-off command's per-instance power
-table (run 25; runs record, Power-recovery ECO on the release 1.3
-database): the clock network 15.96 mW, registers 22.00 mW, combinational
-logic 8.71 mW and the SRAMs 2.61 mW. The ECO may change only the
-combinational logic, and most of that is the switching of nets that stay
-whatever drives them, so sizing and buffering can recover well under 1 mW:
-the goal of 46.8 mW is out of reach. Three attempts, each estimated on the
-1.3 database with placement wires (run 25, the steps that
-`make power-attempts` scripts, run one by one):
-
-- the resizer's own `repair_timing -recover_power`: 0.10 mW, with the setup
-  margin lost (+0.061 ns) and 166 slew and capacitance misses; rejected;
-- removal of repair buffers and downsizing by slack, each change undone on a
-  limit or a path under +0.14 ns: 0.50 mW over every changeable cell, and
-  0.43 mW over the cells that draw at least 0.1 µW of internal power, which
-  is the ECO's list (691 buffers removed, 905 cells downsized, 2,629 nets to
-  route; eco/power/changes.txt);
-- the bound, every removable buffer removed and every other changeable cell
-  at its smallest size with timing ignored: 0.64 mW.
-
-The power goal stays open with the best figure once 1.4 is signed. The
-sign-off command refuses a signoff/pending beside the locked tb/pending
-("there are two lists of open items ... keep one"), and tb/pending, which
-holds one row `*` while the testbench is held, may not change, so the goal
-is not listed in signoff/pending; it stands here and in the runs record.
+table (run 25): the clock network 15.96 mW, registers 22.00 mW,
+combinational logic 8.71 mW and the SRAMs 2.61 mW. The ECO may change only
+the combinational logic, and three attempts estimated 0.10 mW
+(`repair_timing -recover_power`, rejected for its lost setup margin), 0.43 mW
+(the chosen list) and at most 0.64 mW (every removable buffer removed and
+every other changeable cell at its smallest size, timing ignored) of saving,
+so the goal of 46.8 mW is out of reach of sizing and buffering. The locked
+pending list has a row for that goal (`mljet_dpd-power_eco:goals:power_mw`),
+which goes into tb/pending when the 1.4 configuration is signed again.
 
 ## Release 1.3
 
@@ -126,9 +170,9 @@ capture modes. The RTL of 1.2, the frozen constraints and the flow scripts
 stay as they are, so `make flow-final`, `make eco-final` and
 `make regport-final` rebuild the 1.0, 1.1 and 1.2 databases, and
 `make dft-final` (eco/dft_eco.mk) builds the 1.3 database in `build/dft` on a
-copy of the 1.2 database. The 1.3 database is the one released, and the
+copy of the 1.2 database. The 1.3 database was the one released, and the
 views, the scan chain description, the converter pin table and the project's
-own checks read it. The commits after bd4d017, at which run 23 ran, change
+own checks read it, until release 1.5. The commits after bd4d017, at which run 23 ran, change
 documents and records, the ECO's picture target and the order in which
 `make signoff` runs the four configurations, so `make signoff` at the release
 commit rebuilds the same databases: run 24, at c152f12, rebuilt them byte for
@@ -270,49 +314,62 @@ clears.
 ## What is closed and what is open
 
 Closed: the specification and interface documents with the scan test
-protocol, and the design review (DR-01 to DR-34), the full-size RTL with one
-canceller lane, frozen at commit 23d5a87, with the register port change of
-release 1.2 as a patch, the reference model, the bench (twelve runs, passing
-under the sign-off command on the frozen and the patched RTL), coverage and
-the mutant bars, the constraints of the functional, scan shift and scan
-capture modes with transition limits, the flow from RTL to GDS, the trunk
-ECO, the register port ECO and the test-mode ECO in one make target, and the
-hand-off views with the test-mode constraints, models and the scan chain
-description, with their checks. Run 24 rebuilt everything from an empty
-build folder in one `make signoff`, which exited 0, and the sign-off command
-passed every check on the 1.0, 1.1, 1.2 and 1.3 databases: timing in all their modes at every
-corner, transitions, routing, DRC, LVS, drop, power, gate-level simulation,
-equivalence, the RTL match, crossings, the die area goal, the ECOs' frozen
-items and goals, and the record. The project's own checks of the
-manufacturability audit, scan shift with the chain report and the SCANDEF,
-four-state reset with `scan_out` judged, utilization, clock insertion and
-skew, reset trees, cell count by unit, the floorplan, the register port reset
-sweeps, the hand-placed mutants of the register port fix and the views pass
-on the 1.3 database, and each is seen to fail on planted faults. The
-register port miss of
+protocol and the outcomes of requests that meet, and the design review
+(DR-01 to DR-34), the full-size RTL with one canceller lane, frozen at commit
+23d5a87, with the register port change of release 1.2 and the canceller
+enable change of release 1.5 as patches, the reference model, the bench
+(twelve runs under the sign-off command, on the frozen and the patched
+RTL, with the re-set trials of 1.5 in the patched bench), coverage and the
+mutant bars, the constraints of the functional, scan shift and scan capture
+modes with transition limits, the flow from RTL to GDS, the trunk ECO, the
+register port ECO, the test-mode ECO and the canceller ECO in one make
+target, and the hand-off views with the test-mode constraints, models and
+the scan chain description, with their checks. The sign-off command passed
+every check on the 1.0, 1.1, 1.2 and 1.3 databases in run 24 and on the 1.5
+database in run 26: timing in all their modes at every corner, transitions,
+routing, DRC, LVS, drop, power, gate-level simulation, equivalence, the RTL
+match, crossings, the die area goal, the ECOs' frozen items and goals, and
+the record. The project's own checks of the manufacturability audit, scan
+shift with the chain report and the SCANDEF, four-state reset with
+`scan_out` judged, utilization, clock insertion and skew, reset trees, cell
+count by unit, the floorplan, the register port reset sweeps, the canceller
+runs with one and two lanes, the hand-placed mutants of both fixes and the
+views pass on the 1.5 database (run 26), and each is seen to fail on planted
+faults or on the release whose miss it shows. The register port miss of
 releases 1.0 and 1.1 (a stale word at equal, aligned clocks) is closed from
-1.2 on; 1.0 and 1.1 keep it, and `make regport-sweeps-frozen` checks that the
-frozen RTL still shows it. The untimed capture cycle and the unknown
-`scan_out[0]` and `scan_out[7]` after reset are closed for 1.3; releases 1.0
-to 1.2 keep both (their four-state run counts 1160 samples of an unknown
-`scan_out`, which the check, now judging `scan_out`, fails on the 1.2
-netlist as one of its bad inputs). Nothing stands in signoff/pending.
+1.2 on, and `make regport-sweeps-frozen` checks that the frozen RTL still
+shows it. The untimed capture cycle and the unknown `scan_out[0]` and
+`scan_out[7]` after reset are closed from 1.3 on. The cancelled sample after
+`ec_enable` is set again over estimates shifted before a clear is closed in
+1.5; releases 1.0 to 1.3 keep it, and `make canceller-bench-frozen` checks
+that the 1.3 RTL still shows it. Nothing stands in signoff/pending, and
+tb/pending holds the locked list of the held testbench.
 
-Open, release 1.4: the ECO's change list, stage, attempts and configuration
-are in the repository, but the routed 1.4 database has not been signed off,
-the project's own checks and the views have not run on it, and no
-`make signoff` of the five configurations has run. The power goal of
-46.8 mW is out of reach of sizing and buffering (the bound is about 0.64 mW
-below 1.3, the chosen list about 0.43 mW, both estimates); it cannot be
-listed in signoff/pending beside the locked tb/pending, whose one row `*`
-covers every item while the testbench is held, so a failing goal reads as
-an open item rather than a failure. Whether the command also flags that
-row when nothing fails under it (its rule for rows) is not known until a
-full run. The choice of the change list does not time the shift and
-capture modes; the ECO stage's reports and the sign-off command do.
+Open: run 27, the `make signoff` from an empty build folder at commit
+aa97803, had not finished, so release 1.5 has not been signed off by one
+uninterrupted run. Release 1.4, the power-recovery ECO, is on hold: its change
+list, stage, attempts and configuration are in the repository, but no routed
+1.4 database has been signed, `make signoff` and CI leave it out, and its
+power goal of 46.8 mW is out of reach of sizing and buffering (the bound is
+about 0.64 mW below 1.3, the chosen list about 0.43 mW, both estimates). The
+locked pending list's row for that goal goes into tb/pending when the 1.4
+configuration is signed again.
 
 Known weaknesses: the mutants that no run catches and the bench's blind
-spots (tb/README.rst). The mutant sample differs between runs of the
+spots (tb/README.rst). The canceller ECO leaves the three gates that drove
+the old flag inputs in place without a load (`u_canceller/_09887_`,
+`_09890_` and `_09894_`), since it removes no cell. Two of its four
+hand-placed mutants are equivalent at the ports: the tail clear, because the
+queue drops a tail flag within four cycles and two register writes hold
+`ec_enable` low for 12 `clk_core` cycles at the least, and the present
+`ec_enable` in `cancel`, which moves the clear by one cycle inside the
+write's handshake; both stay in the design. The back-to-back trials take the
+cycle at which the core loads `CONTROL` from the register port's RTL and
+check it only through `reg_ack`, and a sample before the clear's `reg_ack`
+may be cancelled or not. The ECO's route rerouted four held neighbour nets
+that it does not change logically, and it keeps the clock trunks' double
+spacing by obstructions in its own copy of the design, which the audit, not
+the router, confirms. The mutant sample differs between runs of the
 sign-off command, so the mutant figure above is run 24's. In run 23, with
 all four configurations, the own checks and the views side by side on 15
 cores, the sign-off command's RTL check failed on the 1.1 configuration: its
@@ -360,8 +417,9 @@ DRC did not check density.
 ## Hand-off views
 
 `make views` builds the views into `build/views/` from the database in
-`VIEWS_SOURCE`, which is now the 1.4 database (`build/power/final`) unless
-you give another (`VIEWS_SOURCE=build/dft/final` for the released 1.3), and `make check-views` builds them and reads each one back.
+`VIEWS_SOURCE`, which is the released 1.5 database (`build/canceller/final`)
+unless you give another (`VIEWS_SOURCE=build/dft/final` for 1.3), and
+`make check-views` builds them and reads each one back.
 None is committed.
 
 | View | File | Checked by |
@@ -391,15 +449,17 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-tests, the check that the 1.4 configuration's changes file is what the committed change list gives, with its bad-input test, `signoff run --only lock,design,bench,coverage,mutants` on the frozen design and on the 1.4 configuration (whose design is the patched RTL of 1.2, as in 1.3), the hand-placed mutants of the register port fix, and the flow through placement with the floorplan check, its bad-input test and `signoff run --early` |
+| `make ci` | The test command: model self-tests, the check that the 1.4 configuration's changes file is what the committed change list gives, with its bad-input test, `signoff run --only lock,design,bench,coverage,mutants` on the frozen design and on the 1.5 configuration (the patched RTL and bench of 1.5), the hand-placed mutants of the register port fix, and the flow through placement with the floorplan check, its bad-input test and `signoff run --early` |
 | `make bench` | The bench under the sign-off command |
 | `make flow-final` | Synthesis, scan, floorplan, placement, scan stitching, clock tree, routing (trunks first), ECO and GDS of release 1.0, each stage redone when its inputs' content or the thread count changes |
 | `make eco-final` | The trunk ECO of release 1.1 on a copy of the 1.0 database, with its GDS, in `build/eco` |
 | `make regport-final` | The register port ECO of release 1.2 on a copy of the 1.1 database: the patched RTL copy, its synthesis, the derived change, edit, route, extraction, checks and GDS, in `build/regport` |
 | `make dft-final` | The test-mode ECO of release 1.3 on a copy of the 1.2 database: chain tails re-stitched, the named hold buffer, route of the touched nets, extraction, checks, test-mode timing reports and GDS, in `build/dft` |
-| `make power-final` | The power-recovery ECO of release 1.4 on a copy of the 1.3 database: the committed change list applied (the stage fails if a change lies on a limit or slack miss), fill, route of the changed nets, extraction, checks, timing reports of the three modes on 1.3 and 1.4, and GDS, in `build/power` |
+| `make canceller-final` | The canceller enable ECO of release 1.5 on a copy of the 1.3 database: the patched RTL and bench copy, its synthesis, the derived change, edit, route of the touched nets, extraction, checks, test-mode timing reports and GDS, in `build/canceller` |
+| `make canceller-bench-lanes`, `make canceller-bench-frozen`, `make canceller-bench-netlist`, `make canceller-mutants`, `make canceller-images` | The canceller runs on the patched RTL with one and two lanes, the 1.3 RTL's failure of `ec_reenable`, the patched bench on the 1.5 netlist, the hand-placed mutants of the fix, and the changed region before and after |
+| `make power-final` | The power-recovery ECO of release 1.4 (on hold, outside `make signoff`) on a copy of the 1.3 database: the committed change list applied (the stage fails if a change lies on a limit or slack miss), fill, route of the changed nets, extraction, checks, timing reports of the three modes on 1.3 and 1.4, and GDS, in `build/power` |
 | `make power-activity`, `make power-breakdown`, `make power-choice`, `make power-attempts`, `make power-images` | The sign-off command's power run on the 1.3 database, the power breakdown by group, unit and origin, the choice of the change list again (for comparison with the committed one), the three attempts with their estimates, and the region with the most changes before and after |
-| `make signoff` | `make flow-final` to `make power-final`, then the sign-off command on the five configurations beside the project's own checks, the views with their checks and the reports, all on the 1.4 database; fails at the end if any part failed |
+| `make signoff` | `make flow-final` to `make dft-final` and `make canceller-final`, then the sign-off command on the 1.0, 1.1, 1.2, 1.3 and 1.5 configurations, the 1.5 and 1.3 ones beside the project's own checks (`make own-checks`) and the views with their checks and the reports (`make release-views`), all on the 1.5 database; fails at the end if any part failed |
 | `make views`, `make check-views` | The hand-off views, and their checks with the bad-input tests |
 | `make check-audit`, `check-scan`, `check-clocks`, `check-four-state`, `check-utilization`, `check-resets`, `unit-size` | The project's own checks of what the sign-off command does not measure |
 | `make unit-image`, `make path-classes` | The placement picture by unit and the classes of the 20 worst setup paths |
@@ -419,7 +479,8 @@ items stand in signoff/pending with their figures and causes. The sign-off
 configurations are signoff/mljet_dpd.toml (the 1.0 database),
 signoff/mljet_dpd_trunk_eco.toml (the 1.1 database),
 signoff/mljet_dpd_regport_eco.toml (the 1.2 database),
-signoff/mljet_dpd_dft_eco.toml (the 1.3 database, released) and
-signoff/mljet_dpd_power_eco.toml (the 1.4 database, in development, with
+signoff/mljet_dpd_dft_eco.toml (the 1.3 database),
+signoff/mljet_dpd_canceller_eco.toml (the 1.5 database, released) and
+signoff/mljet_dpd_power_eco.toml (the 1.4 database, on hold, with
 signoff/mljet_dpd_power_eco.changes.toml, generated from eco/power/changes.txt
 by eco/scripts/power_except.py).
