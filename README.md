@@ -84,6 +84,12 @@ database in `build/canceller` on a copy of the 1.3 database. The power
 recovery planned as release 1.4 is on hold (below), so 1.5 follows 1.3. The
 1.5 database is the one released, and the views, the scan chain
 description, the converter pin table and the project's own checks read it.
+The release run, `signoff run signoff/mljet_dpd_canceller_eco.toml --release`
+on run 26's 1.5 database, gave SIGNOFF PASS: 31 checks pass, the record
+among them against the figures that run 26 wrote, and rebuilt, levels and
+faults have nothing to judge. Its DRC left the kit's extra rules out, as the
+command does for a release of over 10,000 cells; run 26's sign-off run of
+the same database ran them with 0 markers.
 
 What changed from 1.3, and why:
 
