@@ -322,6 +322,20 @@ the fix.
      - 774,905
      - `Canceller enable ECO on the release 1.3 database <r18_canceller_eco.rst>`_
 
+   * - 27
+     - as run 26 (commit aa97803)
+     - ``make signoff`` from an empty build folder: 1.0 database, the trunk,
+       register port, test-mode and canceller ECOs, own checks, views,
+       sign-off of the five configurations in two waves; every configuration
+       passed and the target exited 0 after 161 minutes
+     - 0.121 at sign-off's slow corner
+     - 0.000
+     - 0.031
+     - 0
+     - 0 router markers, 0 DRC markers, audit 0
+     - 774,905
+     - `Canceller enable ECO on the release 1.3 database <r18_canceller_eco.rst>`_
+
 Runtimes of run 24 on eight threads, in one ``make signoff`` of 165
 minutes: the flow to the 1.0 GDS 58 minutes, the trunk ECO 2, the register
 port ECO 7 and the test-mode ECO 17 (again six edit and route attempts), then

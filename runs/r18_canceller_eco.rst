@@ -15,8 +15,12 @@ builds the 1.5 database there.
 
 Run 26 developed the ECO in a build folder that it had first rebuilt from
 empty at commit d99f60f (1.0 to 1.3 in 55 minutes on eight threads).
-Run 27 is ``make signoff`` from an empty build folder at commit aa97803;
-it had not finished when this record was written.
+Run 27 is ``make signoff`` from an empty build folder and an empty ``HOME``
+at commit aa97803, in a fresh clone on eight threads. It exited 0 after 161
+minutes: its five DEFs and its layout picture are byte for byte run 26's,
+the own checks and views passed on 1.5, and the sign-off command gave
+SIGNOFF PASS on the 1.5, 1.3, 1.2, 1.1 and 1.0 configurations, the record
+check of 1.5 against the figures that run 26 wrote among them.
 
 Cause
 -----

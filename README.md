@@ -24,10 +24,14 @@ that makes a set of `ec_enable` act only from estimates shifted after it.
 In run 26 the sign-off command passed on the 1.5 database in the
 functional, scan shift and scan capture modes at every corner, and the
 project's own checks passed on it, the manufacturability audit at zero in
-every count among them. Run 27, one uninterrupted `make signoff` from an empty build folder at
-commit aa97803 that builds and signs every configuration, had not finished
-when these figures were written, so release 1.5 is not yet signed off by
-such a run.
+every count among them. Run 27, one uninterrupted `make signoff` from an empty build folder and an
+empty `HOME` at commit aa97803, in a fresh clone on eight threads, exited 0
+after 161 minutes: it rebuilt the five databases byte for byte as run 26
+built them (DEFs and layout picture compared), the project's own checks and
+the views with their checks passed on the 1.5 database, and the sign-off
+command gave SIGNOFF PASS on the 1.5, 1.3, 1.2, 1.1 and 1.0 configurations.
+The commits after aa97803 change documents, records and the picture target
+only.
 
 ## Targets and results
 
@@ -44,7 +48,7 @@ into runs/signoff.csv).
 
 | Target | Limit | Measured in run 26 | Where |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on signoff/mljet_dpd_canceller_eco.toml; the 1.0 to 1.3 configurations passed in run 24 | `signoff` |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on signoff/mljet_dpd_canceller_eco.toml; in run 27 on all five configurations (1.5 and 1.3 to 1.1 with 30 checks passing, 1.0 with 29; lock has nothing to compare in a clone without the lock folder beside it, and passed in run 26) | `signoff`, `make signoff` |
 | Canceller ECO, frozen and goals | at most 16 cells added, none removed, resized or moved, at most 37 nets rerouted; pins, outline, placement, clock tree and the layers above Metal5 unchanged | 16 cells added (14 gates, 2 buffers), 0 removed, resized or moved, 36 nets rerouted; 0 changes in pins, outline, placement, clock tree and the layers above Metal5 | `signoff` frozen, goals |
 | Cancelling after `ec_enable` is set again | `U U C C C` on the five samples after the set, one and two lanes | 0 of 42 trials failed (`ec_reenable`), and the back-to-back trials at 20 ns and 15 ns pass, with one and two lanes; the 1.3 RTL fails `ec_reenable` with both | `signoff` bench, `make canceller-bench-lanes`, `make canceller-bench-frozen` |
 | Clock period, `clk_core` | 7.29 ns | setup WNS +0.121 ns at slow, +1.777 ns at typical, +2.375 ns at fast, as on 1.3 | `signoff` slack |
@@ -331,8 +335,9 @@ modes with transition limits, the flow from RTL to GDS, the trunk ECO, the
 register port ECO, the test-mode ECO and the canceller ECO in one make
 target, and the hand-off views with the test-mode constraints, models and
 the scan chain description, with their checks. The sign-off command passed
-every check on the 1.0, 1.1, 1.2 and 1.3 databases in run 24 and on the 1.5
-database in run 26: timing in all their modes at every corner, transitions,
+every check on the 1.0, 1.1, 1.2, 1.3 and 1.5 databases in run 27, one
+`make signoff` from an empty build folder, and on the 1.5 database in run
+26: timing in all their modes at every corner, transitions,
 routing, DRC, LVS, drop, power, gate-level simulation, equivalence, the RTL
 match, crossings, the die area goal, the ECOs' frozen items and goals, and
 the record. The project's own checks of the manufacturability audit, scan
@@ -351,9 +356,7 @@ shows it. The untimed capture cycle and the unknown `scan_out[0]` and
 that the 1.3 RTL still shows it. Nothing stands in signoff/pending, and
 tb/pending holds the locked list of the held testbench.
 
-Open: run 27, the `make signoff` from an empty build folder at commit
-aa97803, had not finished, so release 1.5 has not been signed off by one
-uninterrupted run. Release 1.4, the power-recovery ECO, is on hold: its change
+Open: Release 1.4, the power-recovery ECO, is on hold: its change
 list, stage, attempts and configuration are in the repository, but no routed
 1.4 database has been signed, `make signoff` and CI leave it out, and its
 power goal of 46.8 mW is out of reach of sizing and buffering (the bound is
