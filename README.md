@@ -80,7 +80,8 @@ into runs/signoff.csv).
 
 ## Release 1.5
 
-Release 1.5 is the release 1.3 design with a functional ECO of the echo
+Release 1.5 is commit ff1c61f on main, with the databases of run 27. It is
+the release 1.3 design with a functional ECO of the echo
 canceller. The RTL of 1.2, the frozen constraints and the flow scripts stay
 as they are, so `make flow-final` to `make dft-final` rebuild the 1.0 to 1.3
 databases, and `make canceller-final` (eco/canceller_eco.mk) builds the 1.5
