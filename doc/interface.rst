@@ -422,7 +422,7 @@ Requests that meet
    * - Abort during a pass
      - The capture is freed and the engine ends the pass after the current pair
    * - Arm and release in one write without abort
-     - Release acts first, then the arm
+     - Release acts first, then the arm. An arm already pending starts the same capture, so no arm stays pending
    * - Arm, release and abort in one write
      - Abort acts, the others are ignored
    * - Clearing ``pd_adapt`` or ``ec_adapt`` in the middle of an update
