@@ -51,7 +51,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad chec
   check-four-state check-four-state-bad check-utilization check-clocks unit-size unit-size-bad \
   check-resets check-resets-bad regport-sweeps-rtl regport-sweeps-netlist regport-sweeps-frozen \
   regport-mutants regport-mutants-bad canceller-bench-lanes canceller-bench-frozen canceller-bench-netlist \
-  canceller-mutants canceller-mutants-bad
+  canceller-mutants canceller-mutants-bad check-clock-slew check-clock-slew-bad check-clock-slew-releases
 
 # The released database is the canceller ECO's
 RELEASE_DB := $(CANCELLER_BUILD)/final/final.odb
@@ -59,7 +59,21 @@ RELEASE_STEM := $(CANCELLER_BUILD)/final/final
 RELEASE_CHECKS := SCAN_DB=$(RELEASE_DB) SCAN_CHAIN_REPORT=$(CANCELLER_BUILD)/scan_chains.txt AUDIT_DB=$(RELEASE_DB) CLOCK_DB=$(RELEASE_DB) \
   CLOCK_SPEF=$(RELEASE_STEM).spef RESET_DB=$(RELEASE_DB) RESET_SPEF_STEM=$(RELEASE_STEM) \
   CONVERTER_DB=$(RELEASE_DB) CONVERTER_SPEF=$(RELEASE_STEM).spef VIEWS_SOURCE=$(CANCELLER_BUILD)/final \
-  FOUR_STATE_NETLIST=$(RELEASE_STEM).v SCAN_DEF=$(abspath build/views/mljet_dpd.scandef)
+  FOUR_STATE_NETLIST=$(RELEASE_STEM).v SCAN_DEF=$(abspath build/views/mljet_dpd.scandef) \
+  SLEW_DB=$(RELEASE_DB) SLEW_SPEF_STEM=$(RELEASE_STEM)
+
+# Clock transitions of the release 1.0 to 1.3 databases, each with its own
+# parasitics; the 1.5 database is judged by check-clock-slew
+SLEW_RELEASES := 1.0:$(FLOW_BUILD) 1.1:$(ECO_BUILD) 1.2:$(REGPORT_BUILD) 1.3:$(DFT_BUILD)
+.PHONY: check-clock-slew-releases
+check-clock-slew-releases:
+	@status=0; for entry in $(SLEW_RELEASES); do \
+	  release=$${entry%%:*}; dir=$${entry#*:}; \
+	  echo "Release $$release: $$dir/final/final.odb"; \
+	  $(call CLOCK_SLEW,$$dir/final/final.odb,$$dir/final/final,$(CHECKS_BUILD)/clock_slew_$$release) \
+	    > $(CHECKS_BUILD)/clock_slew_$$release.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|  )' $(CHECKS_BUILD)/clock_slew_$$release.log || status=1; \
+	done; exit $$status
 
 # Hand-off views and their checks
 .PHONY: views check-views reports check-clocks-release

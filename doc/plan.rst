@@ -761,7 +761,13 @@ Clock tree
 ``clk_core`` enters on the south edge at 0.42 of the width, under the centroid
 of the L. Trunk buffers carry it to the centroid and then to each region. Leaf
 clusters hold at most 8 sinks, the kit's fanout limit. The SRAM clock pins are
-sinks of the same tree. The targets are an insertion delay of at most 2.7 ns
+sinks of the same tree: the tree is built without them, and each SRAM then
+takes the level of the register leaf nearest its clock pin, from a copy of
+that leaf's buffer that stands at the SRAM's pin edge, on the same input net,
+and drives the SRAM's clock pin alone. A tree of the SRAMs' own, with a few
+long branches, would miss the clock nets' transition limit of 0.22 ns at
+their pins and clock them after their registers. The targets are an
+insertion delay of at most 2.7 ns
 and a skew of at most 0.6 ns over all register and SRAM clock pins at every
 corner, because the converter interface samples the DAC bus on this clock.
 ``clk_reg`` enters next to the register port and stays local.

@@ -117,6 +117,26 @@ check-clocks:
 	$(CHECKS_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) openroad -no_init -no_splash -exit -threads 1 \
 	  $(CHECKS_SCRIPTS)/clock_report.tcl
 
+# Transition at every clock network pin against the SDC's clock-path limit,
+# in each mode at three corners
+SLEW_DB ?= $(FLOW_BUILD)/final/final.odb
+SLEW_SPEF_STEM ?= $(FLOW_BUILD)/final/final
+SLEW_WORK ?= $(CHECKS_BUILD)/clock_slew
+SLEW_BAD := $(CHECKS_BUILD)/clock_slew_bad
+CLOCK_SLEW = $(CHECKS_ENV) SLEW_DB=$(1) SLEW_SPEF_STEM=$(2) SLEW_WORK=$(3) openroad -no_init -no_splash -exit \
+  -threads 1 $(CHECKS_SCRIPTS)/clock_slew.tcl
+
+.PHONY: check-clock-slew check-clock-slew-bad
+check-clock-slew:
+	$(call CLOCK_SLEW,$(SLEW_DB),$(SLEW_SPEF_STEM),$(SLEW_WORK))
+
+# Weaken the clock driver one level above an SRAM on a copy
+check-clock-slew-bad:
+	mkdir -p $(SLEW_BAD)
+	$(CHECKS_ENV) SLEW_DB=$(SLEW_DB) DAMAGED_DB=$(SLEW_BAD)/weak_driver.odb openroad -no_init -no_splash -exit \
+	  -threads 1 $(CHECKS_CASES)/clock_slew_damage.tcl
+	$(call expect_failure,$(call CLOCK_SLEW,$(SLEW_BAD)/weak_driver.odb,$(SLEW_SPEF_STEM),$(SLEW_BAD)/work),FAIL: clock slew: .*func/slow: [0-9]+ pins over 0.220 ns: .*clock_sram_[0-9]+/A [0-9.]+ ns,$(SLEW_BAD)/weak_driver.log)
+
 # Cell count by unit against the planned estimates
 UNIT_SIZE_NETLIST ?= $(FLOW_BUILD)/synth.v
 UNIT_SIZE_REPORT ?= $(CHECKS_ROOT)/build/unit_size.rst

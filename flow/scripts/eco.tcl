@@ -99,15 +99,14 @@ if {$left > 0} {
   # net rerouted in the first round, whose global route it could not rebuild
   # (RSZ-0074).
   set buffering [expr {$round > 1 ? "-skip_buffering" : ""}]
-  # Setup repair keeps the buffers that design repair placed, and the first
-  # round repairs slew, capacitance and fanout again after the timing repairs.
-  # In the second round that repair stopped on a net that hold repair had
-  # buffered (RSZ-0074).
+  # Setup repair keeps the buffers that design repair placed. Design repair
+  # does not run again after the timing repairs, since on a net that hold
+  # repair has just buffered it can stop for want of the net's global route
+  # (RSZ-0074; seen in either round). The upsizing below takes the slow edges
+  # that the timing repairs leave, and the round's own extraction and the
+  # second round judge the rest.
   repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal {*}$buffering
   repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
-  if {$round == 1} {
-    repair_design -cap_margin 10 -slew_margin 10
-  }
 
   # Upsize the drivers of slow edges
   # On extracted parasitics repair_design reported slew violations and changed
