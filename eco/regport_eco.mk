@@ -75,23 +75,32 @@ $(REGPORT_BUILD)/gds.inputs: FORCE
 # Apply the change to a copy of the release 1.1 database
 # The edit places the new cells over fill and rewires the clears, the route
 # stage routes only the touched nets with every other net held, and the
-# splice puts that wiring into the edited database.
+# splice puts that wiring into the edited database. The ECO's nets that a
+# marker of the route or of the rule check on the spliced database names are
+# avoided by the next attempt's edit, where it has a choice (the clock leaf,
+# the reset tree net and the scan source).
 $(REGPORT_BUILD)/final/final.odb: $(REGPORT_BUILD)/eco.inputs $(REGPORT_BUILD)/change.json $(ECO_BUILD)/final/final.odb
 	rm -rf $(REGPORT_BUILD)/final
 	mkdir -p $(REGPORT_BUILD)/reports $(REGPORT_BUILD)/logs
 	rm -f $(REGPORT_BUILD)/regport_markers.txt
 	for attempt in 1 2 3; do \
+	  rm -rf $(REGPORT_BUILD)/final $(REGPORT_BUILD)/reports/regport_check_drc.rpt; \
 	  REGPORT_CHANGE=$(REGPORT_BUILD)/change.json SCAN_CHAIN_START=$(FLOW_BUILD)/scan_chains.txt \
 	    REGPORT_AVOID=$(REGPORT_BUILD)/regport_markers.txt \
 	    $(REGPORT_RUN) regport_edit_$$attempt $(ECO_SCRIPTS)/regport_edit.tcl || exit 1; \
-	  if $(REGPORT_RUN) regport_route_$$attempt $(ECO_SCRIPTS)/regport_route.tcl; then break; fi; \
-	  if [ $$attempt = 3 ]; then echo "The ECO's route left markers in three attempts"; exit 1; fi; \
+	  if $(REGPORT_RUN) regport_route_$$attempt $(ECO_SCRIPTS)/regport_route.tcl; then \
+	    $(REGPORT_RUN) regport_splice_$$attempt $(ECO_SCRIPTS)/regport_splice.tcl || exit 1; \
+	    EXTRACT_DB=$@ EXTRACT_SPEF=$(REGPORT_BUILD)/final/final.spef openroad -no_init -no_splash -exit \
+	      -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/extract.tcl > $(REGPORT_BUILD)/logs/regport_extract.log 2>&1 \
+	      || { rm -f $@; echo "Extraction failed ($(REGPORT_BUILD)/logs/regport_extract.log)"; exit 1; }; \
+	    if $(REGPORT_RUN) regport_report_$$attempt $(ECO_SCRIPTS)/regport_report.tcl; then break; fi; \
+	    test -s $(REGPORT_BUILD)/reports/regport_check_drc.rpt || { rm -f $@; exit 1; }; \
+	    grep -o 'net:[^ ]*' $(REGPORT_BUILD)/reports/regport_check_drc.rpt | sed 's/^net://' | sort -u \
+	      | grep -x -F -f $(REGPORT_BUILD)/regport_nets.txt >> $(REGPORT_BUILD)/regport_markers.txt || true; \
+	  fi; \
+	  rm -f $@; \
+	  if [ $$attempt = 3 ]; then echo "The ECO's nets had markers in three attempts"; exit 1; fi; \
 	done
-	$(REGPORT_RUN) regport_splice $(ECO_SCRIPTS)/regport_splice.tcl
-	EXTRACT_DB=$@ EXTRACT_SPEF=$(REGPORT_BUILD)/final/final.spef openroad -no_init -no_splash -exit \
-	  -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/extract.tcl > $(REGPORT_BUILD)/logs/regport_extract.log 2>&1 \
-	  || { rm -f $@; echo "Extraction failed ($(REGPORT_BUILD)/logs/regport_extract.log)"; exit 1; }
-	$(REGPORT_RUN) regport_report $(ECO_SCRIPTS)/regport_report.tcl || { rm -f $@; exit 1; }
 
 # Stream the GDS from the ECO's DEF
 $(REGPORT_BUILD)/final/final.gds: $(REGPORT_BUILD)/gds.inputs $(REGPORT_BUILD)/final/final.odb

@@ -11,7 +11,7 @@ ECO_AUDIT := PROJECT_ROOT=$(ECO_ROOT) BUILD_DIR=$(FLOW_BUILD) AUDIT_EXAMPLES=100
   openroad -no_init -no_splash -exit -threads 2 $(ECO_ROOT)/scripts/audit_manufacturability.tcl
 ECO_INPUTS := $(addprefix $(ECO_SCRIPTS)/,route_trunks.tcl splice_trunks.tcl report_trunks.tcl trunk_nets.tcl) \
   $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/layout_image.tcl $(COMMON_TCL) $(FLOW_SDC)
-ECO_IMAGE_NET := delaynet_1_clk_core
+ECO_IMAGE_NET := clknet_6_27_0_clk_core_regs
 
 # Stage inputs by content, as in the flow
 $(ECO_BUILD)/eco.inputs: FORCE

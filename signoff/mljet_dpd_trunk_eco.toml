@@ -14,9 +14,10 @@ gds = "build/eco/final/final.gds"
 start = "build/flow/final/final.odb"
 keep = ["logic", "pins", "outline", "clock_tree", "base_layers"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "the ECO reroutes nine clock trunk nets on Metal2 to Metal5 and leaves every cell and every other net as released"
+reason = "the ECO reroutes eleven clock trunk nets, and one signal net whose wiring blocked a trunk pin, on Metal2 to Metal5 and leaves every cell and every other net as released"
 
-# No cell changes, and no net rerouted beyond the nine trunk nets
+# No cell changes, and no net rerouted beyond the eleven trunk nets and the
+# one signal net
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -35,4 +36,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 9
+max = 12

@@ -38,7 +38,7 @@ if {$audited ne [lsort $trunk_eco_nets]} {
 
 # Find the nets to reroute
 set eco_nets {}
-foreach name $trunk_eco_nets {
+foreach name [concat $trunk_eco_nets $trunk_eco_neighbours] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     utl::error FLW 70 "Trunk net $name is missing or unrouted in the start design"
@@ -52,7 +52,7 @@ foreach name $trunk_eco_nets {
 set held 0
 set held_shapes 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getName] in $trunk_eco_nets} {
+  if {[$net isSpecial] || [$net getName] in $trunk_eco_nets || [$net getName] in $trunk_eco_neighbours} {
     continue
   }
   set wire [$net getWire]
@@ -74,7 +74,7 @@ foreach net [$block getNets] {
 }
 puts "Held nets: $held with $held_shapes shapes"
 
-# Unroute the trunk nets
+# Unroute the trunk nets and the named neighbours
 foreach net $eco_nets {
   odb::dbWire_destroy [$net getWire]
 }

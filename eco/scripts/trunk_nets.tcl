@@ -2,15 +2,26 @@
 
 # The clock trunk nets that leave Metal4 and Metal5 in the released database
 set trunk_eco_nets {
-  delaynet_1_clk_core
-  delaynet_9_clk_core
-  clknet_5_21_0_clk_core_regs
-  clknet_5_13_0_clk_core_regs
-  clknet_6_50_0_clk_core_regs
-  {clknet_3_3_0_u_capture\/gated_clk_regs}
-  {clknet_1_0_1_u_capture\/gated_clk_regs}
+  u_capture/gated_clk
+  clknet_6_24_0_clk_core_regs
+  clknet_3_5_0_clk_core_regs
+  clknet_6_44_0_clk_core_regs
   clknet_4_10_0_clk_core_regs
-  clknet_6_46_0_clk_core_regs
+  clknet_5_21_0_clk_core_regs
+  clknet_4_11_0_clk_core_regs
+  clknet_5_23_0_clk_core_regs
+  clknet_5_22_0_clk_core_regs
+  clknet_6_27_0_clk_core_regs
+  clknet_6_40_0_clk_core_regs
+}
+
+# Signal nets that the ECO reroutes with the trunks
+# The released wiring of each passes a trunk pin so closely that no access to
+# that pin keeps its spacing: with the net held, the router left one Metal2
+# spacing marker between it and clknet_5_22_0_clk_core_regs at the input of
+# clock_split_6, with pin windows of 1.0, 1.5 and 2.5 um alike.
+set trunk_eco_neighbours {
+  u_predistorter/_0400_
 }
 
 # Write a wire as a list of its path steps
