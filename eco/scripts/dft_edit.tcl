@@ -133,6 +133,25 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# A net with wiring on TopMetal1 or its vias, which the ECO's route below
+# TopMetal1 would take away from layers that stay as released
+proc wired_above_metal5 {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  foreach shape [wire_shapes $wire] {
+    set layer [lindex $shape 1]
+    if {[lindex $shape 0] eq "via"} {
+      set layer [$layer getTopLayer]
+    }
+    if {[regexp {^Top} [$layer getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc nearest_pin {flop pins} {
   set best ""
   foreach pin $pins {
@@ -170,6 +189,19 @@ foreach {chain name} $tails {
   set tail_path [scan_path $tail_port $tail]
   note "Chain $chain ($clock, [llength $names] flops) ends on [lindex $names $last] ([[$tail getMaster] getName]), reset '[reset_root $tail]'"
   note "  Its Q reaches scan_out\[$chain\] through [join [lmap pin $tail_path {pin_name $pin}] {, }]"
+  # The path may be cut only at a pin whose net has no wiring on TopMetal1,
+  # since the ECO's route stays below it
+  set cut_path {}
+  foreach pin $tail_path {
+    if {[wired_above_metal5 [$pin getNet]]} {
+      note "  [pin_name $pin] is not a cut point: [[$pin getNet] getName] has wiring on TopMetal1"
+    } else {
+      lappend cut_path $pin
+    }
+  }
+  if {![llength $cut_path]} {
+    utl::error FLW 117 "Every net of chain $chain's scan-out path has wiring on TopMetal1"
+  }
 
   # Rank the flops that may end the chain by the wire that each would add
   # The new last flop takes the scan path at the pin nearest to it, and both
@@ -179,7 +211,7 @@ foreach {chain name} $tails {
     set candidate [find_flop [lindex $names $position]]
     if {[string match [dict get $reset_roots $clock] [reset_root $candidate]] \
         && ![regexp {_sync/|_reset/} [lindex $names $position]]} {
-      lassign [nearest_pin $candidate $tail_path] pin length
+      lassign [nearest_pin $candidate $cut_path] pin length
       lappend ranking [list [expr {2 * $length}] [lindex $names $position] [pin_name $pin]]
     }
   }
@@ -211,7 +243,7 @@ foreach {chain name} $tails {
   $flop_sink connect $before_net
 
   # Cut the old last flop's scan path at the pin nearest to the new one
-  lassign [nearest_pin $flop $tail_path] tail_sink length
+  lassign [nearest_pin $flop $cut_path] tail_sink length
   set tail_q_net [$tail_sink getNet]
   $flop_in disconnect
   $flop_in connect $tail_q_net
