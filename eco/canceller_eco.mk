@@ -80,7 +80,7 @@ $(CANCELLER_BUILD)/gds.inputs: FORCE
 $(CANCELLER_BUILD)/final/final.odb: $(CANCELLER_BUILD)/eco.inputs $(CANCELLER_BUILD)/change.json $(DFT_BUILD)/final/final.odb
 	mkdir -p $(CANCELLER_BUILD)/reports $(CANCELLER_BUILD)/logs
 	rm -f $(CANCELLER_BUILD)/canceller_neighbours.txt
-	for attempt in 1 2 3 4 5 6; do \
+	for attempt in 1 2 3 4 5 6 7 8 9 10; do \
 	  rm -rf $(CANCELLER_BUILD)/final $(CANCELLER_BUILD)/reports/regport_check_drc.rpt; \
 	  CANCELLER_CHANGE=$(CANCELLER_BUILD)/change.json SCAN_CHAIN_START=$(DFT_BUILD)/scan_chains.txt \
 	    CANCELLER_NEIGHBOURS=$(CANCELLER_BUILD)/canceller_neighbours.txt \
@@ -97,7 +97,7 @@ $(CANCELLER_BUILD)/final/final.odb: $(CANCELLER_BUILD)/eco.inputs $(CANCELLER_BU
 	    markers=$(CANCELLER_BUILD)/reports/regport_drc.rpt; \
 	  fi; \
 	  rm -f $@; \
-	  if [ $$attempt = 6 ]; then echo "The ECO's nets had markers in six attempts"; exit 1; fi; \
+	  if [ $$attempt = 10 ]; then echo "The ECO's nets had markers in ten attempts"; exit 1; fi; \
 	  grep -o 'net:[^ ]*' $$markers | sed 's/^net://' | sort -u \
 	    | grep -v -x -F -f $(CANCELLER_BUILD)/regport_nets.txt >> $(CANCELLER_BUILD)/canceller_neighbours.txt || true; \
 	done

@@ -37,9 +37,9 @@ start = "build/eco/final/final.odb"
 keep = ["pins", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 except = ["u_regport/u_core/ack_enable*", "u_regport/u_core/withdrawal_seen*"]
-reason = "the ECO adds two enable flops and three gates to the register port over fill beside the flops that they read and drive, clocks the flops from a clk_core leaf with free fanout, and routes the ten nets that the change touches below TopMetal1; the two new flops are the clock tree's only new sinks"
+reason = "the ECO adds two enable flops and three gates to the register port over fill beside the flops that they read and drive, clocks the flops from a clk_core leaf with free fanout, and routes the eleven nets that the change touches below TopMetal1; the two new flops are the clock tree's only new sinks"
 
-# Five cells, whose fill the command does not count, and ten nets
+# Five cells, whose fill the command does not count, and eleven nets
 [[goal]]
 figure = "cells_added"
 max = 5
@@ -58,4 +58,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 10
+max = 11

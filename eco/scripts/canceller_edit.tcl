@@ -358,13 +358,26 @@ foreach name $touched {
   }
 }
 
-# Route the neighbours again too, but never a clock net
+# Route the neighbours again too, but never a clock trunk
+# A clock leaf net, which drives registers and no tree cell, may be rerouted:
+# its connections stay, and the route keeps out of the trunks' double
+# spacing. A held leaf wire that an ECO net passed too closely could
+# otherwise never move, and the same marker came back in every attempt.
 foreach name $neighbours {
-  if {[$block findNet $name] eq "NULL"} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
     utl::error FLW 151 "Neighbour net $name is missing"
   }
-  if {[[$block findNet $name] getSigType] eq "CLOCK"} {
-    note "Clock net $name stays as released"
+  set trunk 0
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [clock_tree_pin $iterm]} {
+        set trunk 1
+      }
+    }
+  }
+  if {$trunk} {
+    note "Clock trunk net $name stays as released"
     continue
   }
   if {$name ni $touched} {
