@@ -14,12 +14,17 @@ the canceller ECO's final database in ``build/canceller/final``, which
 from the release 1.2 database by ``make dft-final``, 1.2 from the release 1.1
 database by ``make regport-final``, 1.1 from the release 1.0 database by
 ``make eco-final``, and 1.0 from ``make flow-final``. Release 1.1 rerouted
-nine clock trunk nets, release 1.2 added two flops and three gates inside the
+eleven clock trunk nets and one signal net (nine trunk nets as released), release 1.2 added two flops and three gates inside the
 register port, release 1.3 re-stitches the ends of three scan chains and adds
 one buffer in front of the core reset synchronizer, and release 1.5 adds
 fourteen gates and two buffers inside the canceller, so pins, supply straps,
 the clock tree and the scan chains are those of the earlier releases. The
-figures below come from flow run 23, the ``make signoff`` from an empty build
+clock tree was rebuilt on main after release 1.5 with the SRAMs clocked from
+the register tree, so the five databases that make builds now have new
+layouts (README, Clock transitions at the SRAMs). The mean clock arrival,
+converter timing and clock figures below come from run 30; the other layout
+figures are still those of flow run 23 and were not re-measured on run 30's
+databases. Those other figures come from flow run 23, the ``make signoff`` from an empty build
 folder that built the 1.3 database, from the project's own checks and the
 sign-off run of the 1.3 configuration (``signoff/mljet_dpd_dft_eco.toml``),
 unless a figure names another run. On the 1.5 database of run 26 the
@@ -98,14 +103,15 @@ The port budgets in ``flow/sdc/func.sdc`` count from the clock edge as it
 arrives at the block's registers, not from the clock pin. The constraints use
 the sign-off command's port budget procedure (``at_mean_arrival``), which
 takes as reference the flop whose clock arrival lies nearest the mean over
-all flops of that clock. In the sign-off run on flow run 23 the mean arrival
+all flops of that clock. In the sign-off run of the 1.3 configuration on run
+30 the mean arrival
 behind each clock pin was:
 
 =========  ==========  =========  ==========
 Clock      slow (ns)   typ (ns)   fast (ns)
 =========  ==========  =========  ==========
-clk_core   2.131       1.339      0.900
-clk_reg    0.535       0.342      0.231
+clk_core   1.849       1.163      0.781
+clk_reg    0.534       0.342      0.230
 =========  ==========  =========  ==========
 
 If your clock tree treats ``clk_core`` as a sink with this mean arrival as its
@@ -165,9 +171,8 @@ Converter interface
 
 The DAC bus leaves 33 flops (sg13g2_sdfrbpq_1) through one sg13g2_buf_4 each,
 and the observation bus enters the block on the notch's south edge. Converter
-pin order gives the timing of the DAC bus of flow run 19 (which
-``make check-converter-pins`` found unchanged on the 1.3 database of flow
-run 23 and on the 1.5 database of run 26) from the ``clk_core``
+pin order gives the timing of the DAC bus of the 1.5 database of run 30
+from the ``clk_core``
 pin, with the 0.95 and 1.05 derates of the constraints and the driving cell on
 the clock input:
 
@@ -175,14 +180,14 @@ the clock input:
 Corner   Insertion delay to the DAC  Clock to output at ``dac``
          flops, min to max (ns)      pins, min to max (ns)
 =======  ==========================  ============================
-slow     2.003 to 2.224              2.476 to 2.890
-typ      1.258 to 1.399              1.554 to 1.807
-fast     0.853 to 0.949              1.047 to 1.213
+slow     1.699 to 1.888              2.177 to 2.551
+typ      1.068 to 1.189              1.368 to 1.595
+fast     0.722 to 0.804              0.920 to 1.067
 =======  ==========================  ============================
 
-At the slow corner the DAC bus has settled 2.890 ns after a rising edge at the
+At the slow corner the DAC bus has settled 2.551 ns after a rising edge at the
 ``clk_core`` pin, and at the fast corner it holds its old value for at least
-1.047 ns after the edge.
+0.920 ns after the edge.
 
 Clocks
 ------
@@ -192,20 +197,23 @@ the eight SRAMs. Its targets are an insertion delay of at most 2.7 ns and a
 skew of at most 0.6 ns at every corner, because the converter interface
 samples the DAC bus on this clock. ``clk_reg`` drives the 85 flops of the
 register port's own side and stays local to the south edge. Clock nets are
-held to transitions of 0.22 ns, and the worst clock pin saw 47.6 ps at the
-typical corner in the sign-off run on flow run 23.
+held to transitions of 0.22 ns. In run 30 ``make check-clock-slew`` found
+every clock network pin within it in all three modes at every corner, the
+worst at 0.193 ns at the slow corner (the input of the root buffer); each SRAM
+clock pin is driven alone by a copy of a nearby register leaf's buffer and
+sees at most 0.043 ns.
 
-The project's own clock check (``make check-clocks`` on the 1.3 database of
-flow run 23, with the same figures on the 1.5 database of run 26) measures the latest arrival of each clock at its register and
+The project's own clock check (``make check-clocks`` on the 1.5 database of
+run 30) measures the latest arrival of each clock at its register and
 SRAM clock pins, and the skew as the spread of those late arrivals:
 
 =======  ====================  ===============  ====================  ===============
 Corner   clk_core insertion    clk_core skew    clk_reg insertion     clk_reg skew
          (ns)                  (ns)             (ns)                  (ns)
 =======  ====================  ===============  ====================  ===============
-slow     2.337                 0.311            0.569                 0.015
-typ      1.480                 0.203            0.366                 0.014
-fast     1.013                 0.164            0.249                 0.016
+slow     2.046                 0.349            0.567                 0.013
+typ      1.296                 0.229            0.364                 0.013
+fast     0.876                 0.154            0.249                 0.016
 =======  ====================  ===============  ====================  ===============
 
 The sign-off run on the same database reports a ``clk_core`` latency of

@@ -336,6 +336,45 @@ the fix.
      - 774,905
      - `Canceller enable ECO on the release 1.3 database <r18_canceller_eco.rst>`_
 
+   * - 28
+     - as run 27 (commit daa9549)
+     - ``make flow-final`` from an empty build folder, then
+       ``make check-clock-slew`` on the 1.0 database: seven clock network
+       pins over 0.22 ns at slow in each mode, one at typical
+     - 0.130 (flow STA)
+     - 0.000
+     - 0.031
+     - 0
+     - 0 router markers
+     - 774,602
+     - `SRAM clocks on the register tree <r19_sram_clocks.rst>`_
+
+   * - 29
+     - as run 28, SRAMs hung on the register tree (development)
+     - clock tree stage to the first ECO round on six threads, in a scratch
+       folder on run 28's stitched database; the round stopped (RSZ-0074)
+     - 0.141 extracted before the ECO
+     - 0.000
+     - -0.098 before the ECO
+     - 0
+     - 0 router markers
+     -
+     - `SRAM clocks on the register tree <r19_sram_clocks.rst>`_
+
+   * - 30
+     - as run 28, SRAMs hung on the register tree (scripts of commit
+       afaa550)
+     - ``make flow-final`` to ``make canceller-final`` on eight threads in
+       run 28's build folder, sign-off of the five configurations with
+       ``--record``, own checks and views on 1.5
+     - 0.151 on 1.0 at sign-off's slow corner, 0.165 on 1.3 and 1.5
+     - 0.000
+     - 0.030
+     - 0
+     - 0 router markers, 0 DRC markers, audit 0
+     - about 768,290 (1.5)
+     - `SRAM clocks on the register tree <r19_sram_clocks.rst>`_
+
 Runtimes of run 24 on eight threads, in one ``make signoff`` of 165
 minutes: the flow to the 1.0 GDS 58 minutes, the trunk ECO 2, the register
 port ECO 7 and the test-mode ECO 17 (again six edit and route attempts), then
@@ -405,17 +444,11 @@ with propagated clocks, and from run 8 on the figures in the table are from
 extracted parasitics where so marked. The cell area of run 8 is taken from
 run 7, and routing added 139 antenna diodes to it.
 
-``layout.png`` is drawn by the test-mode ECO's report stage
-(flow/scripts/layout_image.tcl) from the 1.3 database of run 23; run 24
-drew it byte for byte the same.
+``layout.png`` is drawn by the canceller enable ECO's report stage
+(flow/scripts/layout_image.tcl) from the 1.5 database of run 30.
 ``signoff.csv`` holds the figures of each configuration, written by
-``signoff run ... --record``: those of signoff/mljet_dpd.toml from run 17's
-final database, those of signoff/mljet_dpd_trunk_eco.toml from run 18's ECO
-database, those of signoff/mljet_dpd_regport_eco.toml from run 20's 1.2
-database, and those of signoff/mljet_dpd_dft_eco.toml from run 22's 1.3
-database, by a run of the checks that give figures (design, bench, size,
-placement, routing, power, slack, exceptions, constrained, clocks). The
-sign-off command compares every later full run with them.
+``signoff run ... --record`` in run 30 on that run's five databases.
+The sign-off command compares every later full run with them.
 
 The lane count was decided by two syntheses before run 6, recorded in
 `Canceller lane count <r00_lane_count.rst>`_. The first detailed route of

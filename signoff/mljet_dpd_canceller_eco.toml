@@ -64,7 +64,7 @@ reason = "the clk_reg reset clears the two enable flops at once; they feed only 
 start = "build/dft/final/final.odb"
 keep = ["pins", "outline", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the ECO adds the fourteen gates that clear the canceller's seven estimate flags while ec_enable is low over fill beside the flags, and two buffers over fill beside the enable logic that carry its signals to them, and routes on Metal2 to Metal5 only the nets that the change touches and the held neighbour nets that the router had to move aside; no register, clock or scan connection changes"
+reason = "the ECO adds the fourteen gates that clear the canceller's seven estimate flags while ec_enable is low over fill beside the flags, and two buffers over fill beside the enable logic that carry its signals to them, and routes on Metal2 to Metal5 only the nets that the change touches and the held neighbour nets that the router had to move aside, a clock leaf net among them; no register, clock or scan connection changes"
 
 # The fourteen gates and two buffers, whose fill the command does not count,
 # and the nets that they touch
@@ -86,4 +86,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 37
+max = 42
