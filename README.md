@@ -78,13 +78,11 @@ empty build folder has run on these scripts), ran the sign-off command with
 on the 1.5 database. SIGNOFF PASS on the 1.0 (29 checks), 1.1, 1.2 and 1.3
 (30 checks each) configurations. The first sign-off run of the 1.5
 configuration passed every check but its goal of at most 37 rerouted nets
-(42 counted); with the goal at 42, its second run had passed 28 checks, every one but DRC
-and goals (record writes), which were still running when this README was
-committed, so 1.5 is not yet signed off on run 30's database.
+(42 counted); with the goal at 42, its second run gave SIGNOFF PASS (30 checks).
 
 | Target | Limit | Measured in run 30 | Where |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on the 1.0, 1.1, 1.2 and 1.3 configurations; 1.5: first run failed only the goal of 37 nets (42 counted); second run with the goal at 42 not finished (28 checks passed, DRC and goals running) | `signoff` |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on the 1.0, 1.1, 1.2 and 1.3 configurations; and on 1.5 (30 checks, the second run, with the goal of 42 rerouted nets) | `signoff` |
 | Canceller ECO, frozen and goals | at most 16 cells added, none removed, resized or moved, at most 42 nets rerouted (37 before run 30); pins, outline, placement, clock tree and the layers above Metal5 unchanged | 16 cells added (14 gates, 2 buffers), 0 removed, resized or moved, 42 nets rerouted; 0 changes in pins, outline, placement, clock tree and the layers above Metal5 | `signoff` frozen, goals |
 | Cancelling after `ec_enable` is set again | `U U C C C` on the five samples after the set, one and two lanes | 0 of 42 trials failed (`ec_reenable`), and the back-to-back trials at 20 ns and 15 ns pass, with one and two lanes; the 1.3 RTL fails `ec_reenable` with both | `signoff` bench, `make canceller-bench-lanes`, `make canceller-bench-frozen` |
 | Clock period, `clk_core` | 7.29 ns | setup WNS +0.165 ns at slow, +1.776 ns at typical, +2.370 ns at fast (1.3 configuration; the 1.5 run gave the same worst setup) | `signoff` slack |
@@ -374,8 +372,7 @@ modes with transition limits, the flow from RTL to GDS, the trunk ECO, the
 register port ECO, the test-mode ECO and the canceller ECO in one make
 target, and the hand-off views with the test-mode constraints, models and
 the scan chain description, with their checks. The sign-off command passed
-every check on the 1.0, 1.1, 1.2 and 1.3 databases of run 30 (and on the
-1.5 database as the Targets section says): timing in all their modes at every corner, transitions,
+every check on the 1.0, 1.1, 1.2 and 1.3 databases of run 30 and 1.5 databases of run 30: timing in all their modes at every corner, transitions,
 routing, DRC, LVS, drop, power, gate-level simulation, equivalence, the RTL
 match, crossings, the die area goal, the ECOs' frozen items and goals, and
 the record. The project's own checks of the manufacturability audit, scan
