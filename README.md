@@ -372,7 +372,7 @@ modes with transition limits, the flow from RTL to GDS, the trunk ECO, the
 register port ECO, the test-mode ECO and the canceller ECO in one make
 target, and the hand-off views with the test-mode constraints, models and
 the scan chain description, with their checks. The sign-off command passed
-every check on the 1.0, 1.1, 1.2 and 1.3 databases of run 30 and 1.5 databases of run 30: timing in all their modes at every corner, transitions,
+every check on the 1.0, 1.1, 1.2, 1.3 and 1.5 databases of run 30: timing in all their modes at every corner, transitions,
 routing, DRC, LVS, drop, power, gate-level simulation, equivalence, the RTL
 match, crossings, the die area goal, the ECOs' frozen items and goals, and
 the record. The project's own checks of the manufacturability audit, scan
